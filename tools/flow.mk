@@ -6,7 +6,7 @@ POPPY := poppy
 EQCHECK := eqcheck
 
 SYNTH_THREADS ?= 4
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 EQUIV_THREADS ?= 4
 
 empty :=
