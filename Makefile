@@ -2,16 +2,20 @@
 
 include tools/flow.mk
 
+# Every layout stage keys on the layout's tool calls, so the checks' own calls stand in a file of their own.
+include tools/checks.mk
+
 PYTHON ?= python3
 KEY = $(PYTHON) scripts/content_key.py
 SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS ?=
 
 RTL_ALL = rtl/rpc_pkg.sv $(sort $(filter-out rtl/rpc_pkg.sv,$(wildcard rtl/*.sv)))
 TILE_RTL ?= rtl/rpc_pkg.sv rtl/rpc_clock_gate.sv $(sort $(wildcard rtl/rpc_tile*.sv))
 TOP_RTL ?= $(RTL_ALL)
 
-.PHONY: all ci ci-function ci-tile ci-top ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
+.PHONY: all ci signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
   abstract-tile clock-tile check-routed-tile signoff-tile picture-tile equiv-tile synth-top floorplan-top place-top \
   cts-top global-route-top route-top final-top \
   picture-route-top check-routed-top signoff-top early early-tile early-top equiv-top bench bench-tile mutants bench-four-state check-tile check-top picture-top feed-points-top clean-tile clean-top FORCE
@@ -169,7 +173,7 @@ check-routed-tile: build/rpc_tile/final.def
 
 # Whole sign-off of the routed tile
 signoff-tile: build/rpc_tile/final.def
-	$(SIGNOFF) run signoff/rpc_tile.toml -j $(SIGNOFF_THREADS) --out build/signoff-tile
+	$(SIGNOFF) run signoff/rpc_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-tile
 
 # Layout picture of the routed tile
 picture-tile: build/rpc_tile/final.def
@@ -238,6 +242,181 @@ feed-points-top: build/rpc_top/place.def
 bench-four-state:
 	$(call four_state_bench,design.json,build/bench-four-state)
 
+# Four-state reset simulation on the RTL
+RESET_BENCH = tb/fakeram_256x128.sv tb/fakeram7_256x32.sv tb/rpc_top_reset_tb.sv
+RESET_RTL ?= $(RTL_ALL)
+RESET_OUT ?= build/reset_x/rtl
+
+reset-x:
+	$(call four_state_reset,$(RESET_RTL) $(RESET_BENCH),$(RESET_OUT))
+
+# The same on a copy of the RTL whose out_valid is left out of the core reset, which must fail
+RESET_FAULT = tests/faults/out_valid_no_reset.patch
+RESET_BROKEN = build/reset_x/broken
+
+reset-x-broken:
+	@rm -rf $(RESET_BROKEN) && mkdir -p $(RESET_BROKEN)
+	@cp -r rtl $(RESET_BROKEN)/rtl
+	@patch -s -p1 -d $(RESET_BROKEN) < $(RESET_FAULT)
+	@if $(MAKE) --no-print-directory reset-x RESET_RTL='$(addprefix $(RESET_BROKEN)/,$(RTL_ALL))' \
+	  RESET_OUT=$(RESET_BROKEN)/run; then echo "FAIL the reset simulation passes with $(RESET_FAULT)"; exit 1; fi
+	@grep -q 'FAIL out_valid is unknown' $(RESET_BROKEN)/run/reset.log \
+	  || { echo "FAIL the reset simulation fails, but not on an unknown out_valid"; exit 1; }
+	@echo "PASS the reset simulation fails on $(RESET_FAULT)"
+
+# Line and branch coverage of the benches at both levels
+coverage:
+	$(SIGNOFF) run signoff/rpc_top.toml -j $(SIGNOFF_THREADS) --only coverage --out build/signoff-coverage
+	$(SIGNOFF) run signoff/rpc_tile.toml -j $(SIGNOFF_THREADS) --only coverage --out build/signoff-coverage-tile
+
+# Scan shift through every chain of the flat block
+# The kit has Verilog models of its RVT cells only. Its LVT and SLVT cells share their function, so the
+# simulation copies of the netlists name RVT cells throughout.
+SCAN_TOP_NETLIST ?= build/rpc_top/final.v
+SCAN_TILE_NETLIST ?= build/rpc_tile/final.v
+SCAN_BROKEN_CHAIN ?= 32
+SCAN_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+SCAN_RAMS = tb/fakeram_256x128.sv tb/fakeram7_256x32.sv
+SCAN_TRACE = $(PYTHON) scripts/scan_chains.py $(addprefix --cell-models ,$(SCAN_CELLS) $(SCAN_RAMS))
+
+# Write the simulation copies and their file list: folder, top netlist, tile netlist
+define scan_shift_files
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(2) > $(1)/rpc_top.v
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(3) > $(1)/rpc_tile.v
+	@printf '%s\n' rtl/rpc_pkg.sv tb/scan_shift_tb.sv $(SCAN_RAMS) $(1)/rpc_top.v $(1)/rpc_tile.v > $(1)/files.f
+endef
+
+# Trace the chains, then shift through them, and fail if either fails
+SCAN_FLAT = build/scan_shift/flat
+
+scan-shift: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
+	@rm -rf $(SCAN_FLAT) && mkdir -p $(SCAN_FLAT)
+	$(call scan_shift_files,$(SCAN_FLAT),$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST))
+	@$(SCAN_TRACE) $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) --table $(SCAN_FLAT)/chains.tsv; traced=$$?; \
+	  $(call scan_shift,$(SCAN_FLAT)/files.f,$(SCAN_CELLS),$(SCAN_FLAT)/chains.tsv,$(SCAN_FLAT)/shift.log); \
+	  shifted=$$?; [ $$traced -eq 0 ] && [ $$shifted -eq 0 ]
+
+# Break one chain of the top and expect both checks to fail on that chain alone
+# The intact netlists only give the expected chains and the copy to break here, and scan-shift judges them. A
+# failure on any other chain would hide the broken one, so it fails this target too.
+SCAN_BROKEN = build/scan_shift/broken
+
+scan-shift-broken: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
+	@rm -rf $(SCAN_BROKEN) && mkdir -p $(SCAN_BROKEN)
+	@$(SCAN_TRACE) $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) --table $(SCAN_BROKEN)/chains.tsv \
+	  --break-chain $(SCAN_BROKEN_CHAIN) --broken-netlist $(SCAN_BROKEN)/broken_top.v > $(SCAN_BROKEN)/intact.log; \
+	  grep '^broken copy' $(SCAN_BROKEN)/intact.log && [ -s $(SCAN_BROKEN)/chains.tsv ] \
+	  || { tail -5 $(SCAN_BROKEN)/intact.log; echo "FAIL: no broken copy"; exit 1; }
+	$(call scan_shift_files,$(SCAN_BROKEN),$(SCAN_BROKEN)/broken_top.v,$(SCAN_TILE_NETLIST))
+	@$(SCAN_TRACE) $(SCAN_BROKEN)/broken_top.v $(SCAN_TILE_NETLIST) > $(SCAN_BROKEN)/trace.log \
+	  && { echo "FAIL: the trace passes the broken copy"; exit 1; }; \
+	  grep -E '^FAIL' $(SCAN_BROKEN)/trace.log; \
+	  grep -q '^FAIL chain $(SCAN_BROKEN_CHAIN):' $(SCAN_BROKEN)/trace.log \
+	  && ! grep '^FAIL chain' $(SCAN_BROKEN)/trace.log | grep -qv '^FAIL chain $(SCAN_BROKEN_CHAIN):' \
+	  || { echo "FAIL: the trace does not fail on chain $(SCAN_BROKEN_CHAIN) alone"; exit 1; }
+	@$(call scan_shift,$(SCAN_BROKEN)/files.f,$(SCAN_CELLS),$(SCAN_BROKEN)/chains.tsv,$(SCAN_BROKEN)/shift.log) \
+	  && { echo "FAIL: the simulation passes the broken copy"; exit 1; }; \
+	  grep -q '^FAIL chain $(SCAN_BROKEN_CHAIN):' $(SCAN_BROKEN)/shift.log \
+	  && ! grep '^FAIL chain' $(SCAN_BROKEN)/shift.log | grep -qv '^FAIL chain $(SCAN_BROKEN_CHAIN):' \
+	  || { echo "FAIL: the simulation does not fail on chain $(SCAN_BROKEN_CHAIN) alone"; exit 1; }
+	@echo "PASS: both checks fail on chain $(SCAN_BROKEN_CHAIN) of the broken copy, and only there"
+
+# Routed layouts, pin order files, sign-off folders and LEF files of the target check
+# Point these at other copies to check a saved layout or to see a check fail on a broken one.
+TARGETS_TILE_DEF ?= build/rpc_tile/final.def
+TARGETS_TOP_DEF ?= build/rpc_top/final.def
+TARGETS_TILE_PINS ?= build/rpc_tile/rpc_tile.pins
+TARGETS_TOP_PINS ?= build/rpc_top/rpc_top.pins
+TARGETS_TILE_SIGNOFF ?= build/signoff-tile
+TARGETS_TOP_SIGNOFF ?= build/signoff-top
+TARGETS_LEFS ?= $(TOP_LEFS)
+TARGETS_FAULTS ?= build/check-targets-faults
+TARGETS_ARGS = --tile-def $(TARGETS_TILE_DEF) --top-def $(TARGETS_TOP_DEF) --tile-pins $(TARGETS_TILE_PINS) \
+  --top-pins $(TARGETS_TOP_PINS) --tile-signoff $(TARGETS_TILE_SIGNOFF) --top-signoff $(TARGETS_TOP_SIGNOFF) \
+  $(foreach lef,$(TARGETS_LEFS),--lef $(lef))
+
+# Pin order file of each routed level
+pin-order: $(TARGETS_TILE_PINS) $(TARGETS_TOP_PINS)
+
+$(TARGETS_TILE_PINS): $(TARGETS_TILE_DEF)
+	$(PYTHON) scripts/pin_order.py $< $@
+
+$(TARGETS_TOP_PINS): $(TARGETS_TOP_DEF)
+	$(PYTHON) scripts/pin_order.py $< $@
+
+# SLVT share, tile utilization and shape, strip ratio, tile row and channels, pin sides and order, and the drop
+# split of both routed levels
+check-targets: $(TARGETS_TILE_DEF) $(TARGETS_TOP_DEF) $(TARGETS_TILE_PINS) $(TARGETS_TOP_PINS)
+	$(PYTHON) scripts/check_targets.py $(TARGETS_ARGS)
+
+# Each target check seen to fail on a broken copy of its input
+check-targets-faults: $(TARGETS_TILE_DEF) $(TARGETS_TOP_DEF) $(TARGETS_TILE_PINS) $(TARGETS_TOP_PINS)
+	$(PYTHON) scripts/check_targets_faults.py $(TARGETS_ARGS) --work $(TARGETS_FAULTS)
+
+# Top's abstract LEF, from its routed database
+TOP_LEF_DATABASE ?= build/rpc_top/final.odb
+TOP_LEF ?= build/rpc_top/rpc_top.lef
+
+lef-top: $(TOP_LEF)
+
+$(TOP_LEF): build/rpc_top/final.def
+	$(call write_lef,$(TOP_LEF_DATABASE),$@)
+
+# Top and tile inputs of flat timing, the routed levels unless given
+FLAT_TOP ?= build/rpc_top
+FLAT_TILE ?= build/rpc_tile
+FLAT_TILE_NETLIST ?= $(FLAT_TILE)/final.v
+FLAT_SDC ?= constraints/rpc_top.func.sdc
+FLAT_OUT ?= build/flat_timing
+FLAT_CORNERS := SS TT FF
+$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_VIEW_$(corner) ?= $(FLAT_TILE)/rpc_tile_$(corner).lib))
+FLAT_TOP_FILES = $(FLAT_TOP)/final.v $(FLAT_TOP)/rpc_top.spef
+
+# Flat timing across the tiles against timing on the tile views, at one corner
+# The top is timed twice, flat with every tile's netlist and parasitics, and on the tile views as sign-off times
+# it. Every tile pin but the clock must give the same worst setup and hold slack in both, within 10 ps. To see the
+# check fail on a wrong view, give one corner another corner's view (FLAT_VIEW_FF=build/rpc_tile/rpc_tile_TT.lib).
+define flat_timing_corner
+flat-timing-$(1): $(FLAT_TOP)/final.def $(FLAT_TILE)/final.def $(FLAT_VIEW_$(1))
+	@mkdir -p $(FLAT_OUT)
+	$$(call hierarchy_timing,scripts/flat_timing.tcl,flat,$(1),$(FLAT_TOP_FILES),$(FLAT_TILE_NETLIST) $(FLAT_TILE)/rpc_tile.spef,$(FLAT_SDC),$(FLAT_OUT)/flat_$(1).log,TIMING_TABLE=$(FLAT_OUT)/flat_$(1).tsv)
+	$$(call hierarchy_timing,scripts/flat_timing.tcl,views,$(1),$(FLAT_TOP_FILES),$(FLAT_VIEW_$(1)),$(FLAT_SDC),$(FLAT_OUT)/views_$(1).log,TIMING_TABLE=$(FLAT_OUT)/views_$(1).tsv)
+	$$(PYTHON) scripts/flat_timing.py $(1) $(FLAT_OUT)/flat_$(1).tsv $(FLAT_OUT)/views_$(1).tsv \
+	  --differences $(FLAT_OUT)/differences_$(1).tsv
+endef
+
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_corner,$(corner))))
+
+# Flat timing at every corner
+# Each corner is judged even where another fails.
+flat-timing:
+	@$(MAKE) --no-print-directory -k $(addprefix flat-timing-,$(FLAT_CORNERS))
+
+# Clock latency and skew of the flat block at SS and FF
+# To see the check fail, give it a tile netlist whose root clock buffer is a delay cell (FLAT_TILE_NETLIST).
+clock-top: $(FLAT_TOP)/final.def $(FLAT_TILE)/final.def
+	@mkdir -p $(FLAT_OUT)
+	$(call hierarchy_timing,scripts/clock_flat.tcl,flat,SS,$(FLAT_TOP_FILES),$(FLAT_TILE_NETLIST) $(FLAT_TILE)/rpc_tile.spef,$(FLAT_SDC),$(FLAT_OUT)/clock_SS.log)
+	$(call hierarchy_timing,scripts/clock_flat.tcl,flat,FF,$(FLAT_TOP_FILES),$(FLAT_TILE_NETLIST) $(FLAT_TILE)/rpc_tile.spef,$(FLAT_SDC),$(FLAT_OUT)/clock_FF.log)
+
+# Whole sign-off
+# Both levels are rebuilt to their GDS where their inputs changed, with the tile's routed views, hand-off views
+# and pin order files. The sign-off command then runs at each level, the tile first, and the project's own checks
+# follow. Every step is run even where an earlier one fails, and the target fails if any did. Give
+# SIGNOFF_FLAGS=--record to write the figures into runs/signoff.csv.
+SIGNOFF_CHECKS = signoff-tile signoff-top check-routed-tile check-routed-top clock-tile clock-top check-targets \
+  flat-timing scan-shift scan-shift-broken reset-x reset-x-broken equiv-tile equiv-top
+
+signoff:
+	$(MAKE) --no-print-directory final-tile
+	$(MAKE) --no-print-directory views-tile
+	$(MAKE) --no-print-directory final-top lef-top pin-order
+	@failed=; for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
 # Continuous integration
 # Each phase is a make run of its own, so that the stage names that depend on built files (the tile's routed
 # views, the last netlist of each level) are read after the phase before has built them.
@@ -248,7 +427,7 @@ ci:
 	$(MAKE) --no-print-directory ci-equivalence
 
 # The testbench at both levels in both simulators, and the mutants
-ci-function: bench bench-tile bench-four-state mutants
+ci-function: bench bench-tile bench-four-state reset-x reset-x-broken coverage mutants
 
 # The tile placed, routed and checked
 ci-tile: place-tile check-tile early-tile final-tile check-routed-tile clock-tile
@@ -284,7 +463,7 @@ check-routed-top: build/rpc_top/final.def
 
 # Whole sign-off of the top
 signoff-top: build/rpc_top/final.def
-	$(SIGNOFF) run signoff/rpc_top.toml -j $(SIGNOFF_THREADS) --out build/signoff-top
+	$(SIGNOFF) run signoff/rpc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-top
 
 clean-tile:
 	rm -rf build/rpc_tile

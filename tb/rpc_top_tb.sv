@@ -1142,12 +1142,18 @@ module rpc_top_tb;
     $display("test %s, case %s, seed %0d, clk period %.3f ns", test_name, case_name, seed, clk_period_ns);
     load_case();
 
+    // Hold the design's assertions off until the first reset has reached every register
+    // A netlist run starts from random register values, and the reset leaves drive the tiles' rst_n high until
+    // the core reset has passed the synchronizer.
+    $assertoff;
+
     // Release both resets
     repeat (16) @(posedge clk);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
+    $asserton;
     repeat (40) @(posedge clk);
     checks_on = 1'b1;
     expect_idle();
