@@ -106,11 +106,12 @@ yet.
        top, while flat timing derates it early by 5%, about 9 to 12 ps, which
        breaks the 10 ps agreement.
      - medium
-     - Tile views are written with the sign-off derates set, one corner a session,
-       and the tile instances get no second derate at the top, with the reason
-       written beside it.
-     - The project's flat timing script on every tile boundary path at every
-       corner (planned)
+     - Tile views are written with the sign-off derates set, one corner a session.
+       The view writer derates only the check arcs and leaves the delay arcs
+       nominal, so the tile instances take the top's general derate, which scales
+       delays and no checks. The lane number is registered in the tile, so that
+       every copy times the same lane logic as the one view.
+     - ``make flat-timing`` on every tile boundary pin at SS, TT and FF
    * - R11
      - A 40 ps clock lead of the depth copies at SS shrinks to about 22 ps at FF,
        so the registers that drive SRAM data and enable pins miss the 50 ps hold

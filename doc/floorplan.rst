@@ -15,7 +15,7 @@ Sizes
 =====
 
 The outline follows from the tile, the depth copy and the ratio. The tile
-(26.568 x 106.38 um) comes from the tile's own floorplan. The depth copy
+(27.864 x 111.51 um) comes from the tile's own floorplan. The depth copy
 (``fakeram_256x128``) is 16.72 x 84.0 um, and the color bank (``fakeram7_256x32``)
 is 8.36 x 42.0 um.
 
@@ -26,37 +26,37 @@ is 8.36 x 42.0 um.
      - Derivation
      - Value
    * - Core height
-     - 84.0 (memory row) + 14 (channel) + 106.38 (tile), in whole rows of 0.27 um
-     - 758 rows, 204.66 um
+     - 84.0 (memory row) + 14 (channel) + 111.51 (tile), in whole rows of 0.27 um
+     - 777 rows, 209.79 um
    * - Die height
      - core height + 2 x 1.35 um margin
-     - 207.36 um
+     - 212.49 um
    * - Die width
-     - 3.5 x die height
-     - 725.76 um
+     - 3.5 x die height, rounded up to a multiple of 0.432 um (sites and M4 tracks)
+     - 743.904 um
    * - Tile channel
      - see below
      - 9.6 um
    * - Tile row
-     - 16 x 26.568 + 15 x 9.6
-     - 569.09 um
+     - 16 x 27.864 + 15 x 9.6
+     - 589.82 um
    * - West region
-     - core width (723.06 um) less the tile row
-     - 153.9 um
+     - core width (741.20 um) less the tile row
+     - 151.4 um
    * - Top-logic channel
      - between the memory row and the tile row
      - 14.23 um
 
-The core is one row taller than 204.38 um needs, because the SRAMs and the tiles are
-aligned to their own track grids (see `Macro placement`_). With 757 rows the channel
+The core is one row taller than 209.51 um needs, because the SRAMs and the tiles are
+aligned to their own track grids (see `Macro placement`_). With 776 rows the channel
 would be 13.99 um.
 
 The tile channel is set by the color banks. A pair of lanes spans two tiles and two
 channels. Below it stand two depth copies and their shared pin channel, which take
 2 x 16.72 + 15.2 = 48.64 um. The gap that is left to the next pair must hold a bank
 (8.36 um) and its own pin channel of 15.0 um, so a pair needs at least 72.0 um, and
-the tile and one channel at least 36.0 um. With the 26.568 um tile the channel must
-be at least 9.43 um. It is 9.6 um, which leaves room for rounding the tile origins to
+the tile and one channel at least 36.0 um. With the 27.864 um tile the channel must
+be at least 8.14 um. It is 9.6 um, which leaves room for rounding the tile origins to
 the track grid, and it stays under the limit of 10 um.
 
 Channels
@@ -411,3 +411,71 @@ The top has been built through the clock tree, global and detailed routing and
 the final GDS, with the tile's routed GDS merged, on the routed tile's views at SS,
 TT and FF (Top clock tree 1 and Top routing 1, in the run records). Its sign-off
 is in Top sign-off 1.
+
+Checking the routed layouts
+===========================
+
+``scripts/check_targets.py`` holds the routed tile and top to the targets that the
+sign-off command does not measure. ``make check-targets`` runs it on
+``build/rpc_tile/final.def`` and ``build/rpc_top/final.def`` and reads the drop
+figures of the last sign-off runs in ``build/signoff-tile`` and
+``build/signoff-top``. It prints each item with PASS or FAIL and exits with 1 if any
+item fails or any input cannot be read.
+
+.. list-table:: Limits of the target check
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - SLVT share of the standard cells, at each level
+     - 25% at most
+   * - Tile utilization, cells and taps over the row area, fill and decap cells left out
+     - 68%, within 2 points
+   * - Tile height over width
+     - 4.0, within 5%
+   * - Strip width over height
+     - 3.5, within 1%
+   * - Tiles
+     - one row against the north core edge, lane order from the west, every tile R0
+   * - Tile channels
+     - 8 um to 10 um
+   * - Pins of both levels
+     - on the edge and layer, and in the order, that the pin tables give
+   * - Tile ``clk`` pin
+     - within one M5 track (0.048 um) of the middle of the south edge
+   * - Static drop on each rail
+     - 0.5% in the tile, 2.0% in the top, 2.5% for the two together
+
+The tile is sized before its clock tree and hold repair are built, so its routed
+utilization is allowed two points either way. A drop figure counts only for the
+layout that it was measured on. A whole sign-off run records the hash of its DEF, and
+the check fails when that hash is not the one of the DEF being checked. The top's
+figures can also come from the drop logs of a run that did not finish, which carry
+no hash, so you must rerun the top's drop analysis after its layout changes.
+
+You can point the check at saved copies with the make variables
+``TARGETS_TILE_DEF``, ``TARGETS_TOP_DEF``, ``TARGETS_TILE_PINS``,
+``TARGETS_TOP_PINS``, ``TARGETS_TILE_SIGNOFF``, ``TARGETS_TOP_SIGNOFF`` and
+``TARGETS_LEFS``. ``make check-targets-faults`` plants one fault at a time in copies
+of those inputs (``scripts/check_targets_faults.py`` lists them) and passes only when
+the check fails on every one.
+
+Hand-off views
+==============
+
+``make pin-order`` writes the pin order file of each level, ``build/rpc_tile/rpc_tile.pins``
+and ``build/rpc_top/rpc_top.pins``, from the routed DEF with ``scripts/pin_order.py``.
+Each line holds the edge of a signal port (N, E, S or W), its place along that edge,
+the port, its layer and the pin centre in um. The north and south edges count from
+their west end, the east and west edges from their south end. The supply ports are
+straps across the block and are not listed.
+
+.. code-block:: text
+
+   S 143 clk M5 13.308 0.100
+
+The target check fails when a pin order file no longer matches its DEF.
+
+``make lef-top`` writes the top's abstract, ``build/rpc_top/rpc_top.lef``, from its
+routed database. Every layer that the top uses is blocked over the whole die, as in
+the tile's LEF, so the chip reaches the block through its pins alone.

@@ -617,9 +617,11 @@ The figures below were recomputed from the first synthesis and placement of both
 levels at LANES = 16 (runs/sizing-1.rst). The plan's estimates were 17,000 cells
 and about 2,180 um2 for a tile, which gave a 28 x 114 um tile and a 753 x 215 um
 strip. The tile came out at less than two thirds of that, so both outlines shrank.
-The floorplan document of the top gives the exact placement grid.
+The first routed tile, sized at 68% after the scan swap, was at 74.7% once the
+clock tree and hold repair stood, so the outline is now sized from that routed
+area. The floorplan document of the top gives the exact placement grid.
 
-.. list-table:: Floorplan figures from the first synthesis
+.. list-table:: Floorplan figures
    :header-rows: 1
 
    * - Figure
@@ -629,34 +631,37 @@ The floorplan document of the top gives the exact placement grid.
      - 9,600 cells, 1,575 um2
      - synthesis at SS with clock gating, before scan
    * - Tile cell area after the scan swap
-     - about 1,920 um2
-     - 68% of the core below
+     - about 1,830 um2
+     - 62% of the core below
+   * - Routed tile cell area
+     - about 2,010 um2 with taps
+     - the clock tree, hold repair and resizing add about a tenth
    * - Tile outline
-     - 26.568 x 106.38 um (1:4.0)
-     - 1,920 / 0.68 = 2,826 um2 at 1:4, on the placement grid
+     - 27.864 x 111.51 um (1:4.0)
+     - 2,006 / 0.68 = 2,950 um2 of core at 1:4, on the placement grid
    * - Tile channel
      - 9.6 um
-     - a color bank column with its pin channel needs at least 9.43 um, under the
+     - a color bank column with its pin channel needs at least 8.14 um, under the
        10 um limit
    * - Tile row
-     - 570.3 um
-     - 16 x 26.568 + 15 x 9.6
+     - 589.8 um
+     - 16 x 27.864 + 15 x 9.6
    * - Strip height
-     - 207.36 um
-     - 106.38 (tile) + 14 (top-logic channel) + 84.0 (memory row), in whole rows,
+     - 212.49 um
+     - 111.51 (tile) + 14 (top-logic channel) + 84.0 (memory row), in whole rows,
        plus 1.35 um margins
    * - Strip width
-     - 725.76 um
-     - 3.5 x 207.36
+     - 743.904 um
+     - 3.5 x 212.49, rounded up to a whole multiple of 0.432 um
    * - West control region
-     - about 154 um
+     - about 151 um
      - what the tile row leaves
    * - Depth copy pin channel
      - 15.2 um
      - at least 14 um, and wide enough for taps and hold buffers
    * - Die area
-     - 150,494 um2
-     - 725.76 x 207.36
+     - 158,070 um2
+     - 743.904 x 212.49
 
 Clock tree
 ==========
@@ -806,5 +811,6 @@ flat timing across the hierarchy against the tile models, the SLVT share (at mos
 25% of cells at each level), utilization and keep-outs, tile clock latency, skew
 and insertion delay. Flat timing must agree with timing on the tile models within
 10 ps on every tile boundary path at every corner. This needs the tile views
-written with the sign-off derates set, one corner a session, and no second derate
-on the tile instances at the top.
+written with the sign-off derates set, one corner a session. The views carry the
+derates in their check arcs only, so the tile instances at the top take the general
+derate on their delay arcs like every other cell.

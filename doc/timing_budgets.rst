@@ -204,10 +204,11 @@ and the search loop's wait, about four gates, so it gets the tightest budget of 
 the lane's return selector register and is registered right after the pin, as is ``rst_n``, which the top's reset
 tree sends from a register of its own.
 
-``lane_id`` is tied to a constant in each instance and never switches, so the outside's estimate is 0 ps. Its
-paths run through the lane compare and the credit bit straight to the chain outputs, within the cycle that the
-outputs' budget of 255 ps leaves (433 ps). The tile's side is the port buffer, up to three gates into the credit
-bit, the wire across the tile and the output buffer, 300 ps, and the budget is half of the remaining 133 ps.
+``lane_id`` is tied to a constant in each instance and never switches, so the outside's estimate is 0 ps. It is
+registered right after the pin, as ``rst_n`` is. Tied straight into the lane compare and the credit bits, the
+constant of each instance would remove different paths in flat timing, and the tile's one timing view, which keeps
+them all, would differ from flat timing on those outputs by up to 77 ps at SS. The budget of 65 ps is the one that
+the compare path needed before the register, and it leaves the register ample room.
 
 Scan ports
 ----------

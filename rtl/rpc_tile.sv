@@ -41,6 +41,7 @@ module rpc_tile
 );
 
   logic                    reset_n;
+  logic [LANE_W-1:0]       lane;
 
   logic                    take;
   job_t                    job;
@@ -92,13 +93,21 @@ module rpc_tile
     reset_n <= rst_n;
   end
 
+  // Register the lane number at the pin too.
+  // The top ties it to a different constant in each instance, which would cut different paths out of the lane
+  // compare and the credit bits of each copy. Behind a register every copy keeps the same logic, so the tile's
+  // one timing view holds for all of them.
+  always_ff @(posedge clk) begin
+    lane <= lane_id;
+  end
+
   // Scan chains are stitched in the layout, so the outputs are tied off here.
   assign scan_out = '0;
 
   rpc_tile_setup u_setup (
     .clk             (clk),
     .rst_n           (reset_n),
-    .lane_id         (lane_id),
+    .lane_id         (lane),
     .setup_in_valid  (setup_in_valid),
     .setup_in_lane   (setup_in_lane),
     .setup_in_job    (setup_in_job),
@@ -235,7 +244,7 @@ module rpc_tile
     .clk               (clk),
     .rst_n             (reset_n),
     .scan_en           (scan_en),
-    .lane_id           (lane_id),
+    .lane_id           (lane),
     .reserve           (handoff && handoff_layer),
     .room              (result_room),
     .result_valid      (result_valid),

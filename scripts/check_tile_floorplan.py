@@ -9,8 +9,8 @@ import re
 import sys
 
 ASPECT = 4.0
-FLOORPLAN_UTILIZATION = (66.5, 69.5)
-PLACED_UTILIZATION = 75.0
+FLOORPLAN_UTILIZATION = (60.5, 63.5)
+PLACED_UTILIZATION = 68.0
 SCAN_CHAINS = 2
 TOP_LAYER = "M5"
 SCAN_ENABLE_FANOUT = 64
@@ -174,7 +174,7 @@ def main():
                    f"outline {width:.3f} x {height:.3f} um, height {height / width:.2f} times the width")
     value = utilization(components, rows, units, sizes)
     failures.check(FLOORPLAN_UTILIZATION[0] <= value <= FLOORPLAN_UTILIZATION[1],
-                   f"utilization after the scan swap {value:.1f}%, target 68%")
+                   f"utilization after the scan swap {value:.1f}%, target 62% for 68% routed")
     plain = [name for name, (master, _) in components.items() if re.match(r"(DFF|DHL|DLL|SDFL)", master)]
     failures.check(not plain, f"{len(plain)} flops or latches without scan after the swap")
 

@@ -31,6 +31,7 @@ def liberty_areas(folder):
 def main():
     parser = argparse.ArgumentParser(description="Size the tile for a utilization after the scan swap.")
     parser.add_argument("netlist")
+    parser.add_argument("--routed", help="routed DEF of the tile, whose cells and taps then give the area")
     parser.add_argument("--utilization", type=float, default=0.68)
     parser.add_argument("--aspect", type=float, default=4.0, help="height over width of the die")
     parser.add_argument("--margin", type=float, default=0.54, help="core inset on every side, um")
@@ -58,6 +59,26 @@ def main():
             flops += count
             scan += count * (areas["SDFHx%s_ASAP7_75t_%s" % match.groups()] - areas[cell])
 
+    # Take the routed area in place of the netlist's, fill and decap cells aside
+    # The clock tree, hold repair and resizing add about a tenth to the area after the scan swap.
+    routed = None
+    if args.routed:
+        routed = 0.0
+        placed = collections.Counter()
+        with open(args.routed) as handle:
+            for line in handle:
+                match = re.match(r"\s*-\s+\S+\s+(\w+_ASAP7_75t_\w+)\s", line)
+                if match and not match.group(1).startswith(("FILLER", "DECAP")):
+                    placed[match.group(1)] += 1
+        for cell, count in placed.items():
+            if cell.startswith("TAPCELL"):
+                routed += count * TAP_AREA
+            elif cell in areas:
+                routed += count * areas[cell]
+            else:
+                sys.exit(f"tile_outline: no area for {cell}")
+        print(f"routed cells {sum(placed.values())}, {routed:.1f} um2 with taps")
+
     # Widen the die a site at a time until the utilization falls to the target
     die_width = math.ceil((2 * args.margin + 1.0) / SITE_WIDTH) * SITE_WIDTH
     while True:
@@ -66,7 +87,8 @@ def main():
         core_height = die_height - 2 * args.margin
         rows = round(core_height / ROW_HEIGHT)
         taps = rows * (2 + core_width / (2 * TAP_PITCH))
-        utilization = (logic + scan + taps * TAP_AREA) / (core_width * core_height)
+        area = routed if routed is not None else logic + scan + taps * TAP_AREA
+        utilization = area / (core_width * core_height)
         if utilization <= args.utilization:
             break
         die_width += SITE_WIDTH
@@ -74,7 +96,7 @@ def main():
     print(f"cells {sum(counts.values())}, flops {flops}")
     print(f"area {logic:.1f} um2, scan swap {scan:+.1f} um2, taps about {taps * TAP_AREA:.1f} um2")
     print(f"die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um, "
-          f"utilization {100 * utilization:.1f}% after the scan swap")
+          f"utilization {100 * utilization:.1f}% {'routed' if routed is not None else 'after the scan swap'}")
     print(f"DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}")
     print(f"CORE_AREA = {args.margin:.2f} {args.margin:.2f} {die_width - args.margin:.3f} {die_height - args.margin:.3f}")
 

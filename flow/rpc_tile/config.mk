@@ -27,9 +27,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_A
   O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
 
 # Floorplan
-# Sized by scripts/tile_outline.py from the synthesized netlist: 1 to 4, at 68% after the scan swap.
-export DIE_AREA = 0 0 26.568 106.380
-export CORE_AREA = 0.54 0.54 26.028 105.840
+# Sized by scripts/tile_outline.py at 1 to 4 from the routed cell area of the 26.568 x 106.38 um outline, so
+# that the routed tile is at 68%. Sized from the netlist after the scan swap, the routed tile was at 74.7%.
+export DIE_AREA = 0 0 27.864 111.510
+export CORE_AREA = 0.54 0.54 27.324 110.970
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/dont_use.tcl
 export IO_CONSTRAINTS = $(TILE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl

@@ -52,3 +52,33 @@ if {[llength $plain]} {
   utl::error FLW 901 "Flops without a scan twin: [join [lrange $plain 0 9] {, }]"
 }
 puts "Scan swap: $swapped flops swapped, [llength $kept] left plain by SCAN_EXCLUDE"
+
+# Tie every clock gate's test enable to scan_en
+# Synthesis ties SE low, so a gate whose enable is low would hold its flops still during the shift.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old [$test_enable getNet]
+  if {$old ne "NULL"} {
+    $test_enable disconnect
+    lappend ties $old
+  }
+  $test_enable connect $scan_enable
+  incr gates
+}
+
+# Remove the tie cells that are left without a load
+foreach net [lsort -unique $ties] {
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    odb::dbInst_destroy [$pin getInst]
+  }
+  odb::dbNet_destroy $net
+}
+puts "Scan swap: $gates clock gates take their test enable from scan_en"
