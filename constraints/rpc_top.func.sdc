@@ -10,9 +10,13 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # scan_en is low in functional mode, so every scan flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers, loads and derates
+# Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
+
+# General derate
+# The tiles' timing views keep their delay arcs nominal and carry the derates in their check arcs only. This
+# derate scales delays and not checks, so the tile instances take it like every other cell.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -20,12 +24,6 @@ set_timing_derate -late 1.05
 # The depth copies and color banks have a typical view only, so they take 10% in place of 5%.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
-
-# Tile derate
-# The tiles' timing views are written with the sign-off derates set, so their arcs carry them already. The tile
-# instances take no second derate, which keeps the top's slack on tile paths in step with flat timing.
-set_timing_derate -cell_delay -early 1.0 [get_cells g_lane*.u_tile]
-set_timing_derate -cell_delay -late 1.0 [get_cells g_lane*.u_tile]
 
 # Port budgets, resets and crossings
 source constraints/rpc_top.ports.sdc

@@ -16,13 +16,6 @@ sdc = ["constraints/rpc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rpc_top.shift.sdc"]
 
-# Tile instances
-# The tiles' timing views are written with the sign-off derates set, one corner in each session, so every arc of
-# a tile already carries them. The constraints give the tile instances a derate of 1.0, because a second derate
-# at the top would take the top's slack on tile paths away from flat timing.
-[timing]
-depth_derates = "the tile views carry the sign-off derates already, so the tile instances take 1.0 and are not derated twice"
-
 # Scan inputs in functional mode
 # scan_in carries no data while scan_en is low and keeps the shift share of its chain's clock. The last chain
 # (2 x LANES + 2) holds the configuration flops and shifts on cfg_clk.
@@ -48,6 +41,7 @@ name = "rpc_tile"
 lef = "build/rpc_tile/rpc_tile.lef"
 gds = "build/rpc_tile/final.gds"
 lib = { slow = "build/rpc_tile/rpc_tile_SS.lib", typical = "build/rpc_tile/rpc_tile_TT.lib", fast = "build/rpc_tile/rpc_tile_FF.lib" }
+report = "build/signoff-tile/report.json"
 
 # Scan of the top's own flops is swapped in and stitched by the layout
 [[inserted]]
@@ -128,6 +122,12 @@ fails = "bench:run/test=frame_overlap,case=short"
 [[fault]]
 patch = "tests/faults/no_frame_resync.patch"
 fails = "bench:run/test=core_reset,case=basic"
+
+# Outline at RTL freeze
+# The die (743.904 x 212.49 um) was sized in the specification's floorplan figures, and may not grow after the freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 158100.0
 
 # Supply feed points
 # Written by scripts/feed_points.py from the placed DEF. The chip's supply straps, 40 um apart for each
@@ -225,6 +225,8 @@ sources.VDD = [
   ["M9", 703.350, 21.341], ["M9", 703.350, 61.341], ["M9", 703.350, 101.341], ["M9", 703.350, 141.341], ["M9", 703.350, 181.341],
   ["M9", 711.350, 21.341], ["M9", 711.350, 61.341], ["M9", 711.350, 101.341], ["M9", 711.350, 141.341], ["M9", 711.350, 181.341],
   ["M9", 719.350, 21.341], ["M9", 719.350, 61.341], ["M9", 719.350, 101.341], ["M9", 719.350, 141.341], ["M9", 719.350, 181.341],
+  ["M9", 727.350, 21.341], ["M9", 727.350, 61.341], ["M9", 727.350, 101.341], ["M9", 727.350, 141.341], ["M9", 727.350, 181.341],
+  ["M9", 735.350, 21.341], ["M9", 735.350, 61.341], ["M9", 735.350, 101.341], ["M9", 735.350, 141.341], ["M9", 735.350, 181.341],
 ]
 sources.VSS = [
   ["M9", 3.350, 21.341], ["M9", 3.350, 61.341], ["M9", 3.350, 101.341], ["M9", 3.350, 141.341], ["M9", 3.350, 181.341],
@@ -318,4 +320,6 @@ sources.VSS = [
   ["M9", 707.350, 21.341], ["M9", 707.350, 61.341], ["M9", 707.350, 101.341], ["M9", 707.350, 141.341], ["M9", 707.350, 181.341],
   ["M9", 715.350, 21.341], ["M9", 715.350, 61.341], ["M9", 715.350, 101.341], ["M9", 715.350, 141.341], ["M9", 715.350, 181.341],
   ["M9", 723.350, 21.341], ["M9", 723.350, 61.341], ["M9", 723.350, 101.341], ["M9", 723.350, 141.341], ["M9", 723.350, 181.341],
+  ["M9", 731.350, 21.341], ["M9", 731.350, 61.341], ["M9", 731.350, 101.341], ["M9", 731.350, 141.341], ["M9", 731.350, 181.341],
+  ["M9", 739.350, 21.341], ["M9", 739.350, 61.341], ["M9", 739.350, 101.341], ["M9", 739.350, 141.341], ["M9", 739.350, 181.341],
 ]

@@ -40,9 +40,9 @@ export ADDITIONAL_GDS = $(TILE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*$(if $(TILE_GDS),,|$(TILE_MASTER))
 
 # Floorplan
-# Sizes for the 26.568 x 106.38 um tile at LANES = 16, derived in doc/floorplan.rst.
-export DIE_AREA = 0 0 725.76 207.36
-export CORE_AREA = 1.35 1.35 724.41 206.01
+# Sizes for the 27.864 x 111.51 um tile at LANES = 16, derived in doc/floorplan.rst.
+export DIE_AREA = 0 0 743.904 212.49
+export CORE_AREA = 1.35 1.35 742.554 211.14
 export TILE_CHANNEL = 9.6
 export DEPTH_CHANNEL = 15.2
 export BANK_CHANNEL = 15.0
@@ -65,6 +65,9 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
 # Placement
+# The core reset's synchronizer and stretcher stand in a region of their own in the middle of the top-logic
+# channel.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
