@@ -15,7 +15,7 @@ RTL_ALL = rtl/rpc_pkg.sv $(sort $(filter-out rtl/rpc_pkg.sv,$(wildcard rtl/*.sv)
 TILE_RTL ?= rtl/rpc_pkg.sv rtl/rpc_clock_gate.sv $(sort $(wildcard rtl/rpc_tile*.sv))
 TOP_RTL ?= $(RTL_ALL)
 
-.PHONY: all ci signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
+.PHONY: all ci signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-checks ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
   abstract-tile clock-tile check-routed-tile signoff-tile picture-tile equiv-tile synth-top floorplan-top place-top \
   cts-top global-route-top route-top final-top \
   picture-route-top check-routed-top signoff-top early early-tile early-top equiv-top bench bench-tile mutants bench-four-state check-tile check-top picture-top feed-points-top clean-tile clean-top FORCE
@@ -424,6 +424,7 @@ ci:
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-tile
 	$(MAKE) --no-print-directory ci-top
+	$(MAKE) --no-print-directory ci-checks
 	$(MAKE) --no-print-directory ci-equivalence
 
 # The testbench at both levels in both simulators, and the mutants
@@ -434,6 +435,9 @@ ci-tile: place-tile check-tile early-tile final-tile check-routed-tile clock-til
 
 # The top placed on the routed tile's views, routed and checked
 ci-top: abstract-tile place-top check-top early-top final-top check-routed-top
+
+# Scan shift through the flat block, also on a broken chain, and the flat block's clock tree
+ci-checks: scan-shift scan-shift-broken clock-top
 
 # The last netlist of each level against the RTL
 ci-equivalence: equiv-tile equiv-top

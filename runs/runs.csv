@@ -37,3 +37,8 @@ rpc_top-grt-1a,rpc_top,grt,2a408d7,-,-,-,28652,-,83164,-,stock repair after glob
 rpc_top-route-1a,rpc_top,route,2a408d7,2.4,0.0,5.6,4,6,81646,-,setup and hold repair alone on the global routes; 10% of M2 to M5 kept back; banks abutted; clk pin 0.064 um wide
 rpc_top-route-1,rpc_top,route,2a408d7,27.9,0.0,3.6,4,0,81393,66047,banks 0.192 um apart; clk pin 0.032 um wide; newer tile views; slack extracted at both corners; 3 slew faults
 rpc_top-signoff-1,rpc_top,signoff,28dd232,27.2,0.0,-67.6,-,0,81393,66047,sign-off of route-1 stopped during drc with 75 of 307 windows done; func hold 4.4 ps at SS and 2.0 ps at FF; shift hold -67.6 ps on 2 scan_in endpoints; IR 1.64% VDD and 1.85% VSS
+rpc_tile-route-2a,rpc_tile,route,3d9e10a+,7.7,0.0,6.1,0,0,2024,-,outline 27.864 x 111.51 um sized from the routed area; tree 177.0 to 192.5 ps at SS fails the clock check
+rpc_tile-route-2b,rpc_tile,route,3d9e10a+,-,-,-,0,0,2024,-,two BUFx4 ahead of the clock root; tree 240.2 to 256.2 ps at SS fails the clock check
+rpc_tile-route-2,rpc_tile,route,35f7d6a,10.4,0.0,5.7,0,0,2034,11969,one BUFx4 ahead of the clock root; clock gates' SE on scan_en; lane number registered; tree 215.7 to 225.2 ps and 9.5 ps skew; 68% routed
+rpc_top-place-2a,rpc_top,place,3d9e10a+,-71.8,-71.8,-,-,-,83780,-,strip 743.904 x 212.49 um; core reset synchronizer placed at the south edge; recovery to the east stretcher copies misses
+rpc_top-route-2,rpc_top,route,0ea300c,20.1,0.0,3.2,0,0,85962,66296,core reset in a region mid channel; top scan inputs timed in the layout; tile instances derated; tile pins 323 to 346 ps at SS
