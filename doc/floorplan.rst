@@ -42,7 +42,7 @@ is 8.36 x 42.0 um.
      - 589.82 um
    * - West region
      - core width (741.20 um) less the tile row
-     - 151.4 um
+     - 151.3 um
    * - Top-logic channel
      - between the memory row and the tile row
      - 14.23 um
@@ -77,12 +77,16 @@ the last depth copy and the spaces behind the macros hold no cells.
      - Contents
    * - West region
      - source receiver, fill unit, band control, dispatch, reorder buffer, output
-       packer with its skid register, register port, reset synchronizers, the reset
-       registers of these units and the configuration clock tree
+       packer with its skid register, register port, the configuration reset
+       synchronizer, the reset registers of these units and the configuration
+       clock tree
    * - Top-logic channel
      - depth port muxes, fill write pipeline, crossbar request registers, allocator
        with its read registers, the delay stages of the color writes, return bus
-       stages and selectors, each lane's reset registers and the core clock trunk
+       stages and selectors, each lane's reset registers and the core clock trunk.
+       The core reset's synchronizer, stretcher and stretcher copies stand in a
+       30 um region in the middle of the channel (``flow/rpc_top/regions.tcl``), so
+       that the recovery paths to the copies stay short
    * - Depth pin channels
      - depth port registers and the hold buffers of the depth copies' inputs
    * - Bank pin channels
@@ -104,7 +108,7 @@ bank number from the first index in each instance name. Every macro is fixed.
      - Orientation
    * - Tiles
      - against the north and east core edges, tile 0 at the west, one tile pitch
-       (36.168 um) apart
+       (37.464 um) apart
      - R0
    * - Even depth copies (0, 2, ...)
      - on the south core edge, east edge 7.6 um west of the middle of the channel
