@@ -54,3 +54,24 @@ define hierarchy_timing
 	  grep -E '^(PASS|FAIL|clock at|(flat|views) timing at .*: [0-9])' $(7); \
 	  [ $$status -eq 0 ] || { echo "$(2) timing at $(3) failed with status $$status, log in $(7)"; grep -E '^(Error|\[ERROR)' $(7) | tail -3; exit 1; }
 endef
+
+# Threads and hook file of the routed database check
+DATABASE_CHECK_THREADS ?= 4
+DATABASE_CHECK_HOOKS ?= tools/database_hooks.tcl
+
+# Check a routed database for placement, supplies and wiring, in a session of its own: database, log
+# The router's connectivity check comes from a hook file, so that the script itself keeps to OpenROAD's commands.
+# This is a shell command that fails unless every item passes, so that a rule can also expect it to fail.
+database_check = ( echo "database check of $(1): log in $(2)"; \
+  LAYOUT_DATABASE='$(1)' CHECK_HOOKS='$(DATABASE_CHECK_HOOKS)' \
+    $(LAYPNR) -exit -no_init -threads $(DATABASE_CHECK_THREADS) scripts/check_database.tcl > $(2) 2>&1; \
+  status=$$?; \
+  grep -E '^(PASS|FAIL|  |Database check)' $(2) || tail -20 $(2); \
+  [ $$status -eq 0 ] && grep -qE '^Database check of .*, 0 failed,' $(2) )
+
+# Plant one fault in a copy of a routed database: database, fault, copy
+define break_database
+	@LAYOUT_DATABASE='$(1)' DATABASE_FAULT='$(2)' BROKEN_DATABASE='$(3)' $(LAYPNR) -exit -no_init -threads 1 \
+	  scripts/break_database.tcl > $(3:.odb=_break.log) 2>&1 || { tail -20 $(3:.odb=_break.log); exit 1; }
+	@tail -1 $(3:.odb=_break.log)
+endef
