@@ -15,7 +15,7 @@ RTL_ALL = rtl/rpc_pkg.sv $(sort $(filter-out rtl/rpc_pkg.sv,$(wildcard rtl/*.sv)
 TILE_RTL ?= rtl/rpc_pkg.sv rtl/rpc_clock_gate.sv $(sort $(wildcard rtl/rpc_tile*.sv))
 TOP_RTL ?= $(RTL_ALL)
 
-.PHONY: all ci signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-checks ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
+.PHONY: all ci check-database-broken signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-checks ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
   abstract-tile clock-tile check-routed-tile signoff-tile picture-tile equiv-tile synth-top floorplan-top place-top \
   cts-top global-route-top route-top final-top \
   picture-route-top check-routed-top signoff-top early early-tile early-top equiv-top bench bench-tile mutants bench-four-state check-tile check-top picture-top feed-points-top clean-tile clean-top FORCE
@@ -167,9 +167,6 @@ clock-tile: build/rpc_tile/final.def
 	$(call clock_check,rpc_tile,$(TILE_LEFS),build/rpc_tile/final.def,build/rpc_tile/rpc_tile.spef,constraints/rpc_tile.func.sdc,SS)
 	$(call clock_check,rpc_tile,$(TILE_LEFS),build/rpc_tile/final.def,build/rpc_tile/rpc_tile.spef,constraints/rpc_tile.func.sdc,FF)
 
-# No overflow, router violation or negative slack on the routed tile, unless the pending list names it
-check-routed-tile: build/rpc_tile/final.def
-	$(PYTHON) scripts/check_routed.py rpc_tile $(subst /results/,/logs/,$(rpc_tile_RESULTS))
 
 # Whole sign-off of the routed tile
 signoff-tile: build/rpc_tile/final.def
@@ -399,6 +396,42 @@ clock-top: $(FLAT_TOP)/final.def $(FLAT_TILE)/final.def
 	$(call hierarchy_timing,scripts/clock_flat.tcl,flat,SS,$(FLAT_TOP_FILES),$(FLAT_TILE_NETLIST) $(FLAT_TILE)/rpc_tile.spef,$(FLAT_SDC),$(FLAT_OUT)/clock_SS.log)
 	$(call hierarchy_timing,scripts/clock_flat.tcl,flat,FF,$(FLAT_TOP_FILES),$(FLAT_TILE_NETLIST) $(FLAT_TILE)/rpc_tile.spef,$(FLAT_SDC),$(FLAT_OUT)/clock_FF.log)
 
+# Routed databases of the database check
+# Point these at other copies to check a saved layout.
+DATABASE_TILE ?= build/rpc_tile/final.odb
+DATABASE_TOP ?= build/rpc_top/final.odb
+
+# No overflow, router violation or negative slack on the routed tile, unless the pending list names it, and a
+# legal placement, connected supplies and whole wiring in its database
+check-routed-tile: build/rpc_tile/final.def
+	$(PYTHON) scripts/check_routed.py rpc_tile $(subst /results/,/logs/,$(rpc_tile_RESULTS))
+	@$(call database_check,$(DATABASE_TILE),$(DATABASE_TILE:.odb=_check.log)) \
+	  || { echo "FAIL database check of rpc_tile"; exit 1; }
+
+# The same for the routed top, whose database holds the tiles and SRAMs as macros
+check-routed-top: build/rpc_top/final.def
+	$(PYTHON) scripts/check_routed.py rpc_top $(subst /results/,/logs/,$(rpc_top_RESULTS))
+	@$(call database_check,$(DATABASE_TOP),$(DATABASE_TOP:.odb=_check.log)) \
+	  || { echo "FAIL database check of rpc_top"; exit 1; }
+
+# Plant each fault in a copy of the routed tile and expect the database check to fail on that fault's item
+DATABASE_BROKEN = build/routed_check/broken
+
+define database_fault
+	$(call break_database,$(DATABASE_TILE),$(1),$(DATABASE_BROKEN)/$(1).odb)
+	@$(call database_check,$(DATABASE_BROKEN)/$(1).odb,$(DATABASE_BROKEN)/$(1).log) \
+	  && { echo "FAIL the database check passes with $(1)"; exit 1; }; \
+	  grep -q '^FAIL $(2):' $(DATABASE_BROKEN)/$(1).log \
+	  || { echo "FAIL the database check fails with $(1), but not on $(2)"; exit 1; }
+	@echo "PASS the database check fails with $(1) on $(2)"
+endef
+
+check-database-broken: build/rpc_tile/final.def
+	@rm -rf $(DATABASE_BROKEN) && mkdir -p $(DATABASE_BROKEN)
+	$(call database_fault,off_site,cell_legality)
+	$(call database_fault,unwired,routed_nets)
+	$(call database_fault,unpowered,supply_pins)
+
 # Whole sign-off
 # Both levels are rebuilt to their GDS where their inputs changed, with the tile's routed views, hand-off views
 # and pin order files. The sign-off command then runs at each level, the tile first, and the project's own checks
@@ -436,8 +469,9 @@ ci-tile: place-tile check-tile early-tile final-tile check-routed-tile clock-til
 # The top placed on the routed tile's views, routed and checked
 ci-top: abstract-tile place-top check-top early-top final-top check-routed-top
 
-# Scan shift through the flat block, also on a broken chain, and the flat block's clock tree
-ci-checks: scan-shift scan-shift-broken clock-top
+# Scan shift through the flat block, also on a broken chain, the flat block's clock tree, and the database check
+# on planted faults
+ci-checks: scan-shift scan-shift-broken clock-top check-database-broken
 
 # The last netlist of each level against the RTL
 ci-equivalence: equiv-tile equiv-top
@@ -461,9 +495,6 @@ picture-route-top: build/rpc_top/route.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS='$(TOP_LEFS)' LAYOUT_DEF=build/rpc_top/route.def LAYOUT_RESOLUTION=1.0 \
 	  LAYOUT_PICTURE=build/rpc_top/route.png openroad -exit flow/rpc_top/picture.tcl > build/rpc_top/picture.log 2>&1
 
-# No overflow, router violation or negative slack on the routed top, unless the pending list names it
-check-routed-top: build/rpc_top/final.def
-	$(PYTHON) scripts/check_routed.py rpc_top $(subst /results/,/logs/,$(rpc_top_RESULTS))
 
 # Whole sign-off of the top
 signoff-top: build/rpc_top/final.def
