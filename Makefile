@@ -15,7 +15,7 @@ RTL_ALL = rtl/rpc_pkg.sv $(sort $(filter-out rtl/rpc_pkg.sv,$(wildcard rtl/*.sv)
 TILE_RTL ?= rtl/rpc_pkg.sv rtl/rpc_clock_gate.sv $(sort $(wildcard rtl/rpc_tile*.sv))
 TOP_RTL ?= $(RTL_ALL)
 
-.PHONY: all ci check-database-broken signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-checks ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
+.PHONY: all ci flat-timing-broken clock-top-broken check-database-broken signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-checks ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
   abstract-tile clock-tile check-routed-tile signoff-tile picture-tile equiv-tile synth-top floorplan-top place-top \
   cts-top global-route-top route-top final-top \
   picture-route-top check-routed-top signoff-top early early-tile early-top equiv-top bench bench-tile mutants bench-four-state check-tile check-top picture-top feed-points-top clean-tile clean-top FORCE
@@ -432,13 +432,33 @@ check-database-broken: build/rpc_tile/final.def
 	$(call database_fault,unwired,routed_nets)
 	$(call database_fault,unpowered,supply_pins)
 
+# Flat timing and the flat clock check seen to fail
+# The first gives flat timing at FF the tile's typical view. The second makes the root buffer of the tile's tree a
+# delay cell in a copy of the tile netlist. Each passes only when its check fails.
+FLAT_BROKEN = build/flat_timing/broken
+
+flat-timing-broken: build/rpc_top/final.def build/rpc_tile/final.def
+	@mkdir -p $(FLAT_BROKEN)
+	@if $(MAKE) --no-print-directory flat-timing-FF FLAT_VIEW_FF=$(FLAT_TILE)/rpc_tile_TT.lib FLAT_OUT=$(FLAT_BROKEN); \
+	  then echo "FAIL flat timing passes with the typical view at FF"; exit 1; fi
+	@echo "PASS flat timing fails with the typical view at FF"
+
+clock-top-broken: build/rpc_top/final.def build/rpc_tile/final.def
+	@mkdir -p $(FLAT_BROKEN)
+	@sed -E 's/^ BUF[a-z0-9]+_ASAP7_75t_R (clkbuf_0_clk )/ HB4xp67_ASAP7_75t_R \1/' $(FLAT_TILE_NETLIST) > $(FLAT_BROKEN)/rpc_tile.v
+	@grep -q '^ HB4xp67_ASAP7_75t_R clkbuf_0_clk ' $(FLAT_BROKEN)/rpc_tile.v || { echo "FAIL no clock root buffer to change"; exit 1; }
+	@if $(MAKE) --no-print-directory clock-top FLAT_TILE_NETLIST=$(FLAT_BROKEN)/rpc_tile.v FLAT_OUT=$(FLAT_BROKEN); \
+	  then echo "FAIL the flat clock check passes with a delay cell at the tile's clock root"; exit 1; fi
+	@echo "PASS the flat clock check fails with a delay cell at the tile's clock root"
+
 # Whole sign-off
 # Both levels are rebuilt to their GDS where their inputs changed, with the tile's routed views, hand-off views
 # and pin order files. The sign-off command then runs at each level, the tile first, and the project's own checks
 # follow. Every step is run even where an earlier one fails, and the target fails if any did. Give
 # SIGNOFF_FLAGS=--record to write the figures into runs/signoff.csv.
-SIGNOFF_CHECKS = signoff-tile signoff-top check-routed-tile check-routed-top clock-tile clock-top check-targets \
-  flat-timing scan-shift scan-shift-broken reset-x reset-x-broken equiv-tile equiv-top
+SIGNOFF_CHECKS = signoff-tile signoff-top check-routed-tile check-routed-top check-database-broken clock-tile \
+  clock-top clock-top-broken check-targets check-targets-faults flat-timing flat-timing-broken scan-shift \
+  scan-shift-broken reset-x reset-x-broken equiv-tile equiv-top
 
 signoff:
 	$(MAKE) --no-print-directory final-tile
