@@ -4,6 +4,7 @@ include tools/flow.mk
 
 # Every layout stage keys on the layout's tool calls, so the checks' own calls stand in a file of their own.
 include tools/checks.mk
+include tools/eco.mk
 
 PYTHON ?= python3
 KEY = $(PYTHON) scripts/content_key.py
@@ -15,7 +16,7 @@ RTL_ALL = rtl/rpc_pkg.sv $(sort $(filter-out rtl/rpc_pkg.sv,$(wildcard rtl/*.sv)
 TILE_RTL ?= rtl/rpc_pkg.sv rtl/rpc_clock_gate.sv $(sort $(wildcard rtl/rpc_tile*.sv))
 TOP_RTL ?= $(RTL_ALL)
 
-.PHONY: all ci flat-timing-broken clock-top-broken check-database-broken signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-checks ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
+.PHONY: all ci eco-top flat-timing-broken clock-top-broken check-database-broken signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-checks ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
   abstract-tile clock-tile check-routed-tile signoff-tile picture-tile equiv-tile synth-top floorplan-top place-top \
   cts-top global-route-top route-top final-top \
   picture-route-top check-routed-top signoff-top early early-tile early-top equiv-top bench bench-tile mutants bench-four-state check-tile check-top picture-top feed-points-top clean-tile clean-top FORCE
@@ -113,8 +114,8 @@ build/$(1)/route.def: build/$(1)/keys/route.key
 	cp $$($(1)_RESULTS)/5_route.odb build/$(1)/route.odb
 	$$(call layout_figures,$(1),5_2_route)
 
-build/$(1)/keys/final.key: build/$(1)/route.def FORCE
-	@$$(KEY) $$@ build/$(1)/route.odb $$($(1)_SETTINGS)
+build/$(1)/keys/final.key: build/$(1)/$(2).def FORCE
+	@$$(KEY) $$@ build/$(1)/$(2).odb $$($(1)_SETTINGS)
 
 build/$(1)/final.def: build/$(1)/keys/final.key
 	$$(call layout,$(1),final,do-finish do-gds)
@@ -126,7 +127,7 @@ build/$(1)/final.def: build/$(1)/keys/final.key
 	cp $$($(1)_RESULTS)/6_final.def $$@
 endef
 
-$(eval $(call level_route,rpc_tile))
+$(eval $(call level_route,rpc_tile,route))
 
 cts-tile: build/rpc_tile/cts.def
 global-route-tile: build/rpc_tile/grt.def
@@ -501,7 +502,21 @@ ci-equivalence: equiv-tile equiv-top
 # merges the tile's GDS once the tile is routed, so that GDS joins the settings of that stage alone.
 rpc_top_SETTINGS += build/rpc_tile/rpc_tile_TT.lib build/rpc_tile/rpc_tile_FF.lib
 
-$(eval $(call level_route,rpc_top))
+$(eval $(call level_route,rpc_top,eco))
+
+# Slew repair of the routed top
+# The top's longest nets from the tiles' pins can end a few ps over the slew limit once routed, because the
+# layout repairs slew on its placement estimate. This stage extracts the routed top, buffers every net within
+# 20 ps of the limit halfway to its worst load, and routes those nets again, before the final stage.
+build/rpc_top/keys/eco.key: build/rpc_top/route.def FORCE
+	@$(KEY) $@ build/rpc_top/route.odb flow/eco_slew.tcl tools/eco.mk $(rpc_top_SETTINGS)
+
+build/rpc_top/eco.def: build/rpc_top/keys/eco.key
+	$(call eco_slew,rpc_top,build/rpc_top/route.odb,$(rpc_top_RESULTS)/5_route.odb,$(call corner_libs,SS) $(SRAM_LIBS) build/rpc_tile/rpc_tile_SS.lib)
+	$(call write_def,$(rpc_top_RESULTS)/5_route.odb,$@)
+	cp $(rpc_top_RESULTS)/5_route.odb build/rpc_top/eco.odb
+
+eco-top: build/rpc_top/eco.def
 
 build/rpc_top/keys/final.key: private rpc_top_SETTINGS += $(wildcard build/rpc_tile/final.gds)
 
