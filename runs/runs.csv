@@ -42,3 +42,5 @@ rpc_tile-route-2b,rpc_tile,route,3d9e10a+,-,-,-,0,0,2024,-,two BUFx4 ahead of th
 rpc_tile-route-2,rpc_tile,route,35f7d6a,10.4,0.0,5.7,0,0,2034,11969,one BUFx4 ahead of the clock root; clock gates' SE on scan_en; lane number registered; tree 215.7 to 225.2 ps and 9.5 ps skew; 68% routed
 rpc_top-place-2a,rpc_top,place,3d9e10a+,-71.8,-71.8,-,-,-,83780,-,strip 743.904 x 212.49 um; core reset synchronizer placed at the south edge; recovery to the east stretcher copies misses
 rpc_top-route-2,rpc_top,route,0ea300c,20.1,0.0,3.2,0,0,85962,66296,core reset in a region mid channel; top scan inputs timed in the layout; tile instances derated; tile pins 323 to 346 ps at SS
+rpc_top-route-3a,rpc_top,route,0b6bb47+,-25.3,-,-0.3,0,0,86079,-,SLEW_MARGIN 10 at placement; tile clock pins 410 to 422 ps estimated; worse on setup and hold, not kept
+rpc_top-route-3,rpc_top,route,b599867,20.1,0.0,3.2,0,0,85962,66301,route-2 rebuilt and the slew ECO: five nets buffered halfway to their worst load and routed again with no violation

@@ -14,3 +14,20 @@ rpc_tile,setup_slack_ns,0.012917
 rpc_tile,synth_cells,9821
 rpc_tile,timed_endpoints,12426
 rpc_tile,wire_length_um,53250.6
+rpc_top,bench_lanes,16
+rpc_top,bench_pixel_layers,12544
+rpc_top,bench_stripe_cycles,12108
+rpc_top,cell_area_um2,10549.9
+rpc_top,core_area_um2,155497
+rpc_top,die_area_um2,158072
+rpc_top,excepted_endpoints,349
+rpc_top,exceptions,12
+rpc_top,hold_slack_ns,0.003718
+rpc_top,max_delays_ns,4.709
+rpc_top,period_ns,0.709
+rpc_top,power_mw,262.887
+rpc_top,setup_slack_ns,0.024055
+rpc_top,synth_cells,38847
+rpc_top,throughput_ratio,1.03601
+rpc_top,timed_endpoints,84265
+rpc_top,wire_length_um,1.00423e+06

@@ -1,0 +1,14 @@
+==========
+RTL freeze
+==========
+
+The RTL under ``rtl/`` is frozen as of commit 35f7d6a. Its last change registers the tile's lane number after
+the pin, which the flat timing comparison called for. The scan shift simulation, the four-state reset
+simulation, the testbench in both simulators, coverage (99.6% of lines and 99.4% of branches at the top, 100%
+and 100% in the tile) and the mutants were run on this RTL, and no report of them calls for a further change.
+
+After the freeze, an RTL change needs a reason from a report, a review or a failing test, and its commit message
+names that reason. Changes of the layout, the constraints and the testbench do not reopen the freeze.
+
+The die areas at the freeze join the sign-off settings of each level as goals on ``die_area_um2``: 3,110 um2
+for the tile (27.864 x 111.51 um) and 158,100 um2 for the top (743.904 x 212.49 um).
