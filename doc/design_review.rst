@@ -72,8 +72,8 @@ yet.
      - medium
      - Every chain stays in one clock domain. The configuration flops get a chain
        of their own, so K = 2 x LANES + 3.
-     - Hold in ``shift`` in sign-off at both levels, and the scan shift
-       simulation (planned)
+     - Hold in ``shift`` in sign-off at both levels, and ``make scan-shift`` through
+       all 35 chains of the flat block
    * - R7
      - In a 32-row stripe the fills of rows 7 to 31 overlap output rows 3 to 27,
        so seven rows in the window run without fills, and a design 5% short of
@@ -90,8 +90,9 @@ yet.
      - The tile is sized from its area after scan, clock tree and repair, about
        2,180 um2, giving about 28 x 114 um and a strip of about 753 x 215 um. The
        figures are redone after the first synthesis.
-     - Utilization of the placed and routed tile in the project's floorplan check
-       (planned)
+     - Utilization of the placed tile in ``make check-tile`` and of the routed tile
+       in ``make check-targets``: 68.8% on the 27.864 x 111.51 um outline, which is
+       sized from the routed area
    * - R9
      - The tiles hold about 90% of the logic in the densest region. The tile's own
        drop is about 0.1 to 0.2%, while the top's path from M9 down to the tiles'
@@ -99,8 +100,9 @@ yet.
      - high
      - The split is 0.5% in the tile and 2.0% in the top. Feed points are modelled
        at a pitch of 40 um or less, and power is budgeted by region.
-     - ``ir`` in sign-off at each level: 0.40% in the routed tile. The top is
-       planned.
+     - ``ir`` in sign-off at each level and the split in ``make check-targets``:
+       0.46% in the tile, and 1.85% on VSS and 2.37% on VDD in the top, which
+       misses
    * - R10
      - The tile's capture latency inside a Liberty setup arc is not derated at the
        top, while flat timing derates it early by 5%, about 9 to 12 ps, which
@@ -120,7 +122,9 @@ yet.
      - medium
      - Every SRAM input has a hold budget at FF. Hold buffers stand in pin
        channels of at least 14 um.
-     - Hold at FF in sign-off on every SRAM pin at the top (planned)
+     - Hold at FF in sign-off on every SRAM pin at the top (3.7 ps worst over the
+       whole top). ``make clock-top`` measures the lead: 25.5 ps at SS and 16.5 ps
+       at FF on the mean
    * - R12
      - The ``cells`` limits are twice the estimates (34,000 and 60,000), so a tile
        of 51,000 cells would pass the size check.
@@ -128,16 +132,17 @@ yet.
      - None to the limits. ``cells`` is a ceiling, because synthesis settings
        alone move the count by half. The planned size is the placed-cell total
        against 300,000, and LANES is set from it.
-     - The placed-cell count at each level, recorded in ``runs/`` at the first
-       synthesis and at each release (planned)
+     - The placed-cell count at each level, recorded in ``runs/runs.csv``: 66,301
+       in the top and 11,969 in each tile, 257,805 in all
    * - R13
      - The tile's limits have no goal on its clock latency or skew.
      - medium
      - None to the limits. The sign-off figures count one level's registers only,
        so the project's clock script measures tile latency (180 to 240 ps), skew
        and insertion delay at both levels.
-     - The project's clock script (``make clock-tile``) on the routed tile: 208.9 to
-       222.0 ps at SS, 13 ps of skew. The flat block is planned.
+     - The project's clock scripts: ``make clock-tile`` (215.7 to 225.2 ps at SS,
+       9.5 ps of skew) and ``make clock-top`` on the flat block (570.6 ps of
+       insertion and 68.6 ps of skew at SS, tile pins by 312.7 ps)
    * - A
      - The fill of row y + 4 could start once every search of output row y - 1 had
        ended. A finished search has only queued its footprint, and the fill's 64

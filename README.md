@@ -87,7 +87,9 @@ levels at full size through detailed routing with the project's floorplan, scan,
 routing and clock checks, the early sign-off on each placed level, the scan shift
 through every chain of the flat block and on a broken chain, the flat block's
 clock check, and equivalence of each level's routed netlist with the RTL.
-`.ci/run` installs what it needs and calls it.
+`.ci/run` installs what it needs and calls it. A clean clone of commit b599867
+with the shared folder beside it and an empty HOME passed `.ci/run` in 46
+minutes, and rebuilt both layouts with the same figures as the recorded runs.
 
 `make signoff` rebuilds both levels to GDS where their inputs changed, with the
 tile's routed views, the top's LEF and the pin order files, then runs the whole
@@ -95,7 +97,8 @@ sign-off of the tile and of the top and every check of the project: the routed
 checks, both clock checks, the floorplan targets, flat timing, the scan shift and
 the reset simulation, each with its failing case, and equivalence. Add
 `SIGNOFF_FLAGS=--record` to write the figures into `runs/signoff.csv`. A whole
-run of the top takes about two hours on ten threads (`SIGNOFF_THREADS=10`).
+run of the top took 77 minutes on twelve threads (`SIGNOFF_THREADS=12`), most of
+it in the DRC deck, and one of the tile 25 minutes on four.
 
 The project needs the installed `signoff` command, which is its sign-off, the
 OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD,
