@@ -88,8 +88,8 @@ routing and clock checks, the early sign-off on each placed level, the scan shif
 through every chain of the flat block and on a broken chain, the flat block's
 clock check, and equivalence of each level's routed netlist with the RTL.
 `.ci/run` installs what it needs and calls it. A clean clone of commit b599867
-with the shared folder beside it and an empty HOME passed `.ci/run` in 46
-minutes, and rebuilt both layouts with the same figures as the recorded runs.
+with an empty HOME passed `.ci/run` in 46 minutes, and rebuilt both layouts with
+the same figures as the recorded runs.
 
 `make signoff` rebuilds both levels to GDS where their inputs changed, with the
 tile's routed views, the top's LEF and the pin order files, then runs the whole
