@@ -4,7 +4,7 @@ Top sign-off 3: every check passes but the VDD drop
 
 The whole sign-off of Top route 3 was run with ``make signoff-top SIGNOFF_FLAGS=--record`` on twelve threads, at
 commit b599867, with the tile's passing run (Tile sign-off 3) as its level below. It took 77 minutes, 72 of them
-in the DRC deck's 307 windows, and wrote its figures into ``runs/signoff.csv``. ``runs/rpc_top-signoff-3.txt``
+in the DRC deck's 330 windows (a fifth of the die's 1,650), and wrote its figures into ``runs/signoff.csv``. ``runs/rpc_top-signoff-3.txt``
 holds the check lines as printed.
 
 .. code-block:: text
@@ -51,7 +51,7 @@ Results
      - 96.7%, 100%
      -
    * - DRC markers judged, stock markers
-     - 0 of 307 windows, 235,471
+     - 0 in 330 of 1,650 windows, 235,471
      - 0
    * - Die area
      - 158,072 um2
@@ -60,8 +60,8 @@ Results
      - 195,930 logic cells
      -
 
-Every miss of Top sign-off 1 is answered: shift hold, gate-level simulation, the DRC deck over all its windows,
-levels and record. The slew of Top sign-off 2 passes after the routed ECO.
+Every miss of Top sign-off 1 is answered: shift hold, gate-level simulation, the DRC deck over the 330 windows
+that it draws (the other 1,320 windows of 10 um are not checked), levels and record. The slew of Top sign-off 2 passes after the routed ECO.
 
 The VDD drop
 ============

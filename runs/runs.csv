@@ -44,3 +44,7 @@ rpc_top-place-2a,rpc_top,place,3d9e10a+,-71.8,-71.8,-,-,-,83780,-,strip 743.904 
 rpc_top-route-2,rpc_top,route,0ea300c,20.1,0.0,3.2,0,0,85962,66296,core reset in a region mid channel; top scan inputs timed in the layout; tile instances derated; tile pins 323 to 346 ps at SS
 rpc_top-route-3a,rpc_top,route,0b6bb47+,-25.3,-,-0.3,0,0,86079,-,SLEW_MARGIN 10 at placement; tile clock pins 410 to 422 ps estimated; worse on setup and hold, not kept
 rpc_top-route-3,rpc_top,route,b599867,20.1,0.0,3.2,0,0,85962,66301,route-2 rebuilt and the slew ECO: five nets buffered halfway to their worst load and routed again with no violation
+rpc_tile-signoff-3,rpc_tile,signoff,35f7d6a,12.9,0.0,6.0,0,0,2005,11969,SIGNOFF PASS; drop 0.46% at 5.15 mW; utilization 68.8%; clock 218.7 ps mean and 9.2 ps skew at SS
+rpc_top-signoff-2,rpc_top,signoff,0ea300c,-,-,-,-,-,-,66296,stopped after electrical failed on 2 pins 1.2 ps over the slew limit; slack and gate-level simulation passed
+rpc_top-signoff-3,rpc_top,signoff,b599867,24.1,0.0,3.7,0,0,10550,66261,SIGNOFF FAIL on ir alone (VDD 2.37%, VSS 1.85%); DRC clean in 330 of 1650 windows; levels and goals pass
+rpc_top-signoff-4,rpc_top,signoff,b599867,24.1,0.0,3.7,0,0,10550,66261,the same layout with the VDD drop listed; SIGNOFF OPEN

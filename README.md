@@ -45,7 +45,7 @@ abstract SRAM views (delays, hold, power) are estimates.
 | SLVT share | at most 25% at each level | tile 7.8%, top 5.2%, routed | `make check-targets` on rpc_tile-route-2 and rpc_top-route-3 | b599867 |
 | Top routed slack (sign-off) | not negative | setup +24.1 ps at SS, hold +3.7 ps at FF, in both modes | rpc_top-signoff-3 | b599867 |
 | Top static IR drop | 2.0% | 2.37% VDD (listed miss), 1.85% VSS (estimate) | rpc_top-signoff-3 | b599867 |
-| Top sign-off | SIGNOFF PASS | every check passes but `ir` (the VDD drop), which is listed; DRC clean on all 307 windows | rpc_top-signoff-3 | b599867 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but `ir` (the VDD drop), which is listed; no DRC marker in the 330 of 1,650 windows that the deck draws | rpc_top-signoff-4 | b599867 |
 | Clock of the flat block at SS | insertion at most 650 ps, skew at most 120 ps, tile pins by 410 ps | 570.6 ps, 68.6 ps (45.0 ps at FF), 312.7 ps | `make clock-top` on rpc_top-route-3 | b599867 |
 | Flat timing against the tile views | within 10 ps on every tile pin at every corner | FF within 8.3 ps; 102 slacks over at SS and 4 at TT, up to 23.9 ps | flat-timing-1, and `make flat-timing` on rpc_top-route-3 | 0ea300c, b599867 |
 | Placed cells | about 300,000 | 257,805 standard cells in the flat block (66,301 top, 16 x 11,969 tile) | rpc_top-route-3, rpc_tile-route-2 | b599867 |
@@ -68,8 +68,9 @@ routed database check, floorplan target check, flat timing comparison and
 equivalence of both routed netlists, each seen to fail on a broken input;
 coverage and the new checks in CI; `make signoff`.
 
-Open: the top is not signed off. Its whole sign-off (rpc_top-signoff-3) passed
-every check, DRC over all its windows included, except the static drop on VDD,
+Open: the top is not signed off. Its whole sign-off (rpc_top-signoff-4, SIGNOFF
+OPEN) passed every check, DRC on the fifth of the die's windows that the deck
+draws included, except the static drop on VDD,
 2.37% against 2.0% at the middle of every tile's supply straps (VSS 1.85%); its
 cause was not found. The flat timing comparison passes at FF and differs by more
 than 10 ps on 102 slacks at SS and 4 at TT, all on constant paths of the result
