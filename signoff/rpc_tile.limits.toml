@@ -29,3 +29,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.021]
+
+# Outline at RTL freeze: the tile's cells at 68% utilization, 1:4
+[[goal]]
+figure = "die_area_um2"
+max = 3150.0

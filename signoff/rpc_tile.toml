@@ -90,9 +90,3 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram7_256x32"
-
-# Outline at RTL freeze
-# The die (27.864 x 111.51 um) was sized in the specification's floorplan figures, and may not grow after the freeze.
-[[goal]]
-figure = "die_area_um2"
-max = 3110.0

@@ -82,3 +82,8 @@ load_ff = 5.0
 figure = "throughput_ratio"
 value = "bench_pixel_layers * 16 / (bench_stripe_cycles * bench_lanes)"
 min = 1.0
+
+# Outline at RTL freeze: sixteen tiles in one row with their channels, as a 3.5:1 strip
+[[goal]]
+figure = "die_area_um2"
+max = 158100.0

@@ -123,12 +123,6 @@ fails = "bench:run/test=frame_overlap,case=short"
 patch = "tests/faults/no_frame_resync.patch"
 fails = "bench:run/test=core_reset,case=basic"
 
-# Outline at RTL freeze
-# The die (743.904 x 212.49 um) was sized in the specification's floorplan figures, and may not grow after the freeze.
-[[goal]]
-figure = "die_area_um2"
-max = 158100.0
-
 # Supply feed points
 # Written by scripts/feed_points.py from the placed DEF. The chip's supply straps, 40 um apart for each
 # net, cross every M9 strap of the block, and each crossing is a feed point.
