@@ -6,8 +6,9 @@ Before design work began, the plan was checked against the requirements by worki
 concrete cases through it: sizes against the floorplan, timing budgets across the
 levels and corners, the clock and power plans, and the design's own hazards. Every
 row below is a case that failed, with the change that followed and what covers it.
-Rows A to C are cases found later by reading the plan again, and row D is the
-review of a later change to the band rules. An entry marked planned does not run
+Rows A to C are cases found later by reading the plan again, row D is the
+review of a later change to the band rules, and row E the review of the timing
+exception on the lane register and of a proposed change to the result chain's end. An entry marked planned does not run
 yet.
 
 .. list-table::
@@ -190,3 +191,25 @@ yet.
        to be dispatched, and that the hold can act for a few tens of cycles at full
        rate. The design already behaved so.
      - ``test=workload``, and ``test=bursty`` with source pauses inside rows
+   * - E
+     - The top ties each tile's ``lane_id`` and the last tile's east result inputs
+       to constants. The timer takes gate inputs that carry one tied value as
+       switching together, so flat timing of the top gave paths from the lane
+       register and from the last tile's east capture registers up to 23.9 ps less
+       hold slack at SS than the one tile view, which is written with free inputs.
+       A proposed fix took the last tile's tag and pixel outputs back on its east
+       inputs. Every path that then leaves and enters the last tile through the
+       top's wires gets the reconvergence credit of the tile's own clock tree in
+       flat timing (58 to 83 ps at SS) and only the credit up to the tile's clock
+       pin on the views (42 ps), so flat timing and the views differed on 85, 80
+       and 39 slacks at SS, TT and FF, by up to 41 ps.
+     - medium
+     - The east inputs of the last tile stay tied. Paths from the lane register
+       to functional endpoints are false at both levels, since it holds its tied
+       lane number from the first clock, with an assertion that it never changes
+       once the core is out of reset. Its scan hops stay timed. The specification
+       now says that functional operation starts with a core reset, also after a
+       shift. The last tile's east capture registers stay as they are, and their
+       differences are listed.
+     - ``make flat-timing`` at SS, TT and FF, the tile assertion and its planted
+       fault, and shift hold in the tile's sign-off

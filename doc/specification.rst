@@ -576,7 +576,15 @@ only an inverted output, so the chains invert. Each tile has two chains of about
 ports of its own. The top's core flops form two more chains and its configuration
 flops one, so that no chain crosses a clock domain, and there are
 K = 2 x LANES + 3 chains. Scan is inserted after the floorplan by the project's own
-scripts and stitched by location after global placement.
+scripts and stitched by location after global placement. The top stitches its core
+chains gate by gate, in the order of the clock gates' locations, so that most scan
+hops stay within one branch of the clock tree and need no hold buffer.
+
+A shift leaves every scan flop with shifted data, the tile's lane register included.
+Functional operation therefore starts with a core reset, also after a shift. The
+lane register takes the tied ``lane_id`` on every clock, so it holds its lane number
+before the reset ends, and the constraints take paths from it to functional
+endpoints as false.
 
 Clock gates are ICG cells in ``rpc_clock_gate``, with the test enable tied to
 ``scan_en``. They gate wide register groups that have an enable, such as the

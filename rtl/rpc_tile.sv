@@ -101,6 +101,10 @@ module rpc_tile
     lane <= lane_id;
   end
 
+  // The constraints take paths from the lane register as false, which holds only while it never changes.
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $stable(lane))
+    else $error("lane register changed after reset");
+
   // Scan chains are stitched in the layout, so the outputs are tied off here.
   assign scan_out = '0;
 

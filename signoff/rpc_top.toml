@@ -123,6 +123,11 @@ fails = "bench:run/test=frame_overlap,case=short"
 patch = "tests/faults/no_frame_resync.patch"
 fails = "bench:run/test=core_reset,case=basic"
 
+# Planted fault behind the false path from the tiles' lane registers
+[[fault]]
+patch = "tests/faults/lane_changes.patch"
+fails = "bench:run/test=short,case=short"
+
 # Supply feed points
 # Written by scripts/feed_points.py from the placed DEF. The chip's supply straps, 40 um apart for each
 # net, cross every M9 strap of the block, and each crossing is a feed point.
