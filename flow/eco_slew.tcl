@@ -9,82 +9,95 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Extract the routed wires at the slow corner
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-write_spef $::env(ECO_SPEF)
-read_spef $::env(ECO_SPEF)
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 
-# Find the pins whose routed slew comes within 20 ps of the cells' 320 ps limit
+# Repair in rounds until no routed slew comes within 20 ps of the cells' 320 ps limit
 # The layout repairs slew on its placement estimate, and sign-off's extraction of the routed wires came out up
 # to 1.2 ps over on the longest nets from the tiles' pins. This extraction differs from sign-off's by some ps
-# either way, so the margin is wide.
-set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
-report_check_types -max_slew -violators -digits 1 > $::env(ECO_REPORT)
-set report [open $::env(ECO_REPORT)]
-set nets {}
-while {[gets $report line] >= 0} {
-  if {[lindex $line end] ne "(VIOLATED)"} {
-    continue
-  }
-  set pin [lindex $line 0]
-  if {[string first / $pin] < 0} {
-    continue
-  }
-  set net [get_nets -of_objects [get_pins $pin]]
-  if {[llength $net] == 1 && [get_full_name $net] ni $nets} {
-    lappend nets [get_full_name $net]
-    set worst([get_full_name $net]) $pin
-  }
-}
-close $report
-puts "Slew repair: [llength $nets] nets within the margin"
+# either way, so the margin is wide. A buffer and its new wires can push a neighbour's slew up, so each round
+# is judged on a fresh extraction, and the first round's list is kept as the report.
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
 
-# Buffer each net halfway to its worst load, with the rest of the layout locked
-global_route -start_incremental
-remove_fillers
-set unlocked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unlocked $inst
-  }
-}
-set touched {}
-set stage 0
-foreach name $nets {
-  set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    puts "Slew repair: $name skipped, [llength $driver] drivers"
-    continue
-  }
-  lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
-  lassign [[$block findITerm $worst($name)] getAvgXY] found load_x load_y
-  set location [list [expr {($driver_x + $load_x) / 2.0 / $micron}] [expr {($driver_y + $load_y) / 2.0 / $micron}]]
-  set buffer [insert_buffer -net [get_nets $name] -buffer_cell $::env(ECO_BUFFER) -location $location \
-    -buffer_name eco_slew_$stage -net_name eco_slew_$stage]
-  puts "Slew repair: $name buffered by [get_full_name $buffer] at $location"
-  lappend touched $name
-  incr stage
-}
-detailed_placement
-foreach inst $unlocked {
-  $inst setPlacementStatus PLACED
-}
+  # Extract the routed wires at the slow corner
+  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  read_spef $::env(ECO_SPEF)
 
-# Route the changed nets again
-foreach net [$block getNets] {
-  if {[$net getName] in $touched || [string match eco_slew_* [$net getName]]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  # Find the nets of the pins within the margin
+  set report_file [expr {$round == 1 ? $::env(ECO_REPORT) : "$::env(ECO_REPORT).$round"}]
+  report_check_types -max_slew -violators -digits 1 > $report_file
+  set report [open $report_file]
+  set nets {}
+  array unset worst
+  while {[gets $report line] >= 0} {
+    if {[lindex $line end] ne "(VIOLATED)"} {
+      continue
+    }
+    set pin [lindex $line 0]
+    if {[string first / $pin] < 0} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $pin]]
+    if {[llength $net] == 1 && [get_full_name $net] ni $nets} {
+      lappend nets [get_full_name $net]
+      set worst([get_full_name $net]) $pin
     }
   }
+  close $report
+  puts "Slew repair: round $round, [llength $nets] nets within the margin"
+  if {![llength $nets]} {
+    break
+  }
+
+  # Buffer each net halfway to its worst load, with the rest of the layout locked
+  global_route -start_incremental
+  remove_fillers
+  set unlocked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unlocked $inst
+    }
+  }
+  set touched {}
+  set stage 0
+  foreach name $nets {
+    set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "Slew repair: $name skipped, [llength $driver] drivers"
+      continue
+    }
+    lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
+    lassign [[$block findITerm $worst($name)] getAvgXY] found load_x load_y
+    set location [list [expr {($driver_x + $load_x) / 2.0 / $micron}] \
+      [expr {($driver_y + $load_y) / 2.0 / $micron}]]
+    set buffer [insert_buffer -net [get_nets $name] -buffer_cell $::env(ECO_BUFFER) -location $location \
+      -buffer_name eco_slew_${round}_$stage -net_name eco_slew_${round}_$stage]
+    puts "Slew repair: $name buffered by [get_full_name $buffer] at $location"
+    lappend touched $name
+    incr stage
+  }
+  detailed_placement
+  foreach inst $unlocked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Route the changed nets again
+  foreach net [$block getNets] {
+    if {[$net getName] in $touched || [string match eco_slew_${round}_* [$net getName]]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_DRC) -verbose 1
+  filler_placement $::env(ECO_FILL_CELLS)
+  global_connect
+  check_placement
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC) -verbose 1
-filler_placement $::env(ECO_FILL_CELLS)
-global_connect
-check_placement
 
 # Judge the repaired nets again on their new wires
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)

@@ -85,7 +85,10 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 
 # Timing repair
 # Hold is repaired with 5 ps in hand, as in the tile, for the difference between these views and flat timing.
+# Setup is repaired with 15 ps in hand, because the routed top read up to 6 ps worse in sign-off's extraction
+# than in the layout's last report, and the long port and crossbar paths move by more between layouts.
 export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 15
 
 # Global route
 # The stock repair after global routing also buffers nets that run over the tiles against crosstalk, which no

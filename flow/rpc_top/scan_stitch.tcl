@@ -103,16 +103,33 @@ proc ::output_net {inst pin} {
   return $net
 }
 
+# Name the clock gate that drives a clock pin, or none for a pin on the root
+proc ::clock_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach candidate [$net getITerms] {
+    set inst [$candidate getInst]
+    if {[$candidate isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
 # Sort the scan flops by clock domain
 set domains {}
 foreach inst [$block getInsts] {
   if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
-    set port [clock_port [$inst findITerm CLK]]
+    set clock_pin [$inst findITerm CLK]
+    set port [clock_port $clock_pin]
     if {$port ni {clk cfg_clk}} {
       utl::error FLW 133 "Scan flop [$inst getName] is clocked from '$port'"
     }
     lassign [$inst getLocation] x y
-    dict lappend domains $port [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
+    dict lappend domains $port [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst \
+      [clock_gate $clock_pin]]
   }
 }
 
@@ -129,6 +146,32 @@ proc ::serpentine {flops band} {
   return [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
 }
 
+# Order each domain gate by gate, the gates by where their flops lie
+# The tree gives the flops behind one clock gate a common branch down to their leaves, so a scan hop inside a
+# gate's group needs no hold buffer. Hops between branches that split near the root needed one or two each.
+proc ::gate_order {flops band} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 0]}]
+      set sum_y [expr {$sum_y + [lindex $member 1]}]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $gate]
+  }
+  set ordered {}
+  foreach centre [serpentine $centres $band] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $centre 4]] $band]
+  }
+  return $ordered
+}
+
 # Core flops make two chains, configuration flops one
 set tile_chains [expr {2 * [llength [lsearch -all -exact \
   [lmap inst [$block getInsts] {[$inst getMaster] getName}] $::env(TILE_MASTER)]]}]
@@ -137,7 +180,7 @@ foreach domain {clk cfg_clk} {
   if {![dict exists $domains $domain]} {
     utl::error FLW 134 "No scan flops on $domain"
   }
-  set ordered [serpentine [dict get $domains $domain] $band]
+  set ordered [gate_order [dict get $domains $domain] $band]
   set ports [lmap {clock port} $chains {if {$clock eq $domain} {set port} else {continue}}]
   set count [llength $ports]
   set total [llength $ordered]
