@@ -16,7 +16,7 @@ RTL_ALL = rtl/rpc_pkg.sv $(sort $(filter-out rtl/rpc_pkg.sv,$(wildcard rtl/*.sv)
 TILE_RTL ?= rtl/rpc_pkg.sv rtl/rpc_clock_gate.sv $(sort $(wildcard rtl/rpc_tile*.sv))
 TOP_RTL ?= $(RTL_ALL)
 
-.PHONY: all ci eco-top flat-timing-broken clock-top-broken check-database-broken signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-checks ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
+.PHONY: all ci flat-timing-shift-SS flat-timing-shift-TT flat-timing-shift-FF hold-buffers-top hold-buffers-broken handoff handoff-collect picture-floorplan-top eco-top flat-timing-broken clock-top-broken check-database-broken signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-checks ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
   abstract-tile clock-tile check-routed-tile signoff-tile picture-tile equiv-tile synth-top floorplan-top place-top \
   cts-top global-route-top route-top final-top \
   picture-route-top check-routed-top signoff-top early early-tile early-top equiv-top bench bench-tile mutants bench-four-state check-tile check-top picture-top feed-points-top clean-tile clean-top FORCE
@@ -364,31 +364,35 @@ $(TOP_LEF): build/rpc_top/final.def
 FLAT_TOP ?= build/rpc_top
 FLAT_TILE ?= build/rpc_tile
 FLAT_TILE_NETLIST ?= $(FLAT_TILE)/final.v
-FLAT_SDC ?= constraints/rpc_top.func.sdc
+FLAT_SDC ?= constraints/rpc_top.flat.sdc
 FLAT_OUT ?= build/flat_timing
 FLAT_CORNERS := SS TT FF
 $(foreach corner,$(FLAT_CORNERS),$(eval FLAT_VIEW_$(corner) ?= $(FLAT_TILE)/rpc_tile_$(corner).lib))
 FLAT_TOP_FILES = $(FLAT_TOP)/final.v $(FLAT_TOP)/rpc_top.spef
 
-# Flat timing across the tiles against timing on the tile views, at one corner
+# Flat timing across the tiles against timing on the tile views, at one corner and in one mode
 # The top is timed twice, flat with every tile's netlist and parasitics, and on the tile views as sign-off times
 # it. Every tile pin but the clock must give the same worst setup and hold slack in both, within 10 ps. To see the
 # check fail on a wrong view, give one corner another corner's view (FLAT_VIEW_FF=build/rpc_tile/rpc_tile_TT.lib).
-define flat_timing_corner
-flat-timing-$(1): $(FLAT_TOP)/final.def $(FLAT_TILE)/final.def $(FLAT_VIEW_$(1))
+# Target, corner, constraints, name of the run's files
+define flat_timing_run
+$(1): $(FLAT_TOP)/final.def $(FLAT_TILE)/final.def $(FLAT_VIEW_$(2))
 	@mkdir -p $(FLAT_OUT)
-	$$(call hierarchy_timing,scripts/flat_timing.tcl,flat,$(1),$(FLAT_TOP_FILES),$(FLAT_TILE_NETLIST) $(FLAT_TILE)/rpc_tile.spef,$(FLAT_SDC),$(FLAT_OUT)/flat_$(1).log,TIMING_TABLE=$(FLAT_OUT)/flat_$(1).tsv)
-	$$(call hierarchy_timing,scripts/flat_timing.tcl,views,$(1),$(FLAT_TOP_FILES),$(FLAT_VIEW_$(1)),$(FLAT_SDC),$(FLAT_OUT)/views_$(1).log,TIMING_TABLE=$(FLAT_OUT)/views_$(1).tsv)
-	$$(PYTHON) scripts/flat_timing.py $(1) $(FLAT_OUT)/flat_$(1).tsv $(FLAT_OUT)/views_$(1).tsv \
-	  --differences $(FLAT_OUT)/differences_$(1).tsv
+	$$(call hierarchy_timing,scripts/flat_timing.tcl,flat,$(2),$(FLAT_TOP_FILES),$(FLAT_TILE_NETLIST) $(FLAT_TILE)/rpc_tile.spef,$(3),$(FLAT_OUT)/flat_$(4).log,TIMING_TABLE=$(FLAT_OUT)/flat_$(4).tsv)
+	$$(call hierarchy_timing,scripts/flat_timing.tcl,views,$(2),$(FLAT_TOP_FILES),$(FLAT_VIEW_$(2)),$(3),$(FLAT_OUT)/views_$(4).log,TIMING_TABLE=$(FLAT_OUT)/views_$(4).tsv)
+	$$(PYTHON) scripts/flat_timing.py $(4) $(FLAT_OUT)/flat_$(4).tsv $(FLAT_OUT)/views_$(4).tsv \
+	  --differences $(FLAT_OUT)/differences_$(4).tsv
 endef
 
-$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_corner,$(corner))))
+# The shift mode holds scan_en high, so only the chains cross the tile pins
+FLAT_SHIFT_SDC ?= constraints/rpc_top.shift.sdc
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_run,flat-timing-$(corner),$(corner),$(FLAT_SDC),$(corner))))
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_run,flat-timing-shift-$(corner),$(corner),$(FLAT_SHIFT_SDC),shift_$(corner))))
 
-# Flat timing at every corner
-# Each corner is judged even where another fails.
+# Flat timing at every corner in both modes
+# Each run is judged even where another fails.
 flat-timing:
-	@$(MAKE) --no-print-directory -k $(addprefix flat-timing-,$(FLAT_CORNERS))
+	@$(MAKE) --no-print-directory -k $(addprefix flat-timing-,$(FLAT_CORNERS)) $(addprefix flat-timing-shift-,$(FLAT_CORNERS))
 
 # Clock latency and skew of the flat block at SS and FF
 # To see the check fail, give it a tile netlist whose root clock buffer is a delay cell (FLAT_TILE_NETLIST).
@@ -534,6 +538,104 @@ picture-route-top: build/rpc_top/route.def
 # Whole sign-off of the top
 signoff-top: build/rpc_top/final.def
 	$(SIGNOFF) run signoff/rpc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-top
+
+# Hand-off views of both levels
+# Chip integration receives every view of the routed levels in one folder, with a manifest of sizes, hashes and
+# the commit. The tile's routed views can only be written once its final layout exists, and the top's layout
+# reads them, so the inputs are built in that order, each in a make run of its own, as for the whole sign-off.
+HANDOFF_TILE ?= build/rpc_tile
+HANDOFF_TOP ?= build/rpc_top
+HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_OUT ?= build/handoff
+HANDOFF_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# Hand-off name and source of each file
+# The kit's extraction rules hold a single model, so the tile's SPEF of every corner is its one extraction.
+# The manifest says so, and the collection fails if the rules ever hold more.
+HANDOFF_FILES = rpc_tile.gds=$(HANDOFF_TILE)/final.gds rpc_tile.lef=$(HANDOFF_TILE)/rpc_tile.lef \
+  rpc_tile.v=$(HANDOFF_TILE)/final.v rpc_tile.pins=$(HANDOFF_TILE)/rpc_tile.pins \
+  $(foreach corner,$(HANDOFF_CORNERS),rpc_tile_$(corner).lib=$(HANDOFF_TILE)/rpc_tile_$(corner).lib \
+    rpc_tile_$(corner).spef=$(HANDOFF_TILE)/rpc_tile.spef) \
+  $(foreach sdc,$(HANDOFF_MODES) ports,rpc_tile.$(sdc).sdc=$(HANDOFF_CONSTRAINTS)/rpc_tile.$(sdc).sdc) \
+  rpc_top.gds=$(HANDOFF_TOP)/final.gds rpc_top.lef=$(HANDOFF_TOP)/rpc_top.lef rpc_top.v=$(HANDOFF_TOP)/final.v \
+  rpc_top.pins=$(HANDOFF_TOP)/rpc_top.pins rpc_top.spef=$(HANDOFF_TOP)/rpc_top.spef \
+  $(foreach sdc,$(HANDOFF_MODES) ports crossings,rpc_top.$(sdc).sdc=$(HANDOFF_CONSTRAINTS)/rpc_top.$(sdc).sdc)
+
+handoff:
+	$(MAKE) --no-print-directory final-tile
+	$(MAKE) --no-print-directory views-tile
+	$(MAKE) --no-print-directory final-top lef-top pin-order
+	$(MAKE) --no-print-directory handoff-collect
+
+# Read one mode's constraints of one level inside the new hand-off folder: level, mode, further libraries
+# The SDC is read from the folder itself, so that a source line that reaches outside it fails. Only what is
+# printed after the libraries and the netlist are read counts.
+HANDOFF_NEW = $(HANDOFF_OUT).new
+
+define handoff_sdc
+	@cd $(HANDOFF_NEW) && SDC_LIBS='$(abspath $(call corner_libs,TT) $(SRAM_LIBS)) $(3)' SDC_NETLIST=$(1).v \
+	  SDC_DESIGN=$(1) SDC_FILE=$(1).$(2).sdc sta -no_splash -exit $(CURDIR)/scripts/read_handoff_sdc.tcl \
+	  > $(1).$(2).log 2>&1; status=$$?; \
+	  sed -n '/^reading /,$$p' $(1).$(2).log | grep -E '^(Warning|Error|FAIL)' | head -5; \
+	  if [ $$status -ne 0 ] || sed -n '/^reading /,$$p' $(1).$(2).log | grep -qE '^(Warning|Error)'; then \
+	    echo "FAIL $(1).$(2).sdc does not read cleanly in the hand-off folder, log in $(HANDOFF_NEW)/$(1).$(2).log"; \
+	    exit 1; fi; \
+	  echo "PASS $(1).$(2).sdc reads in the hand-off folder"; rm $(1).$(2).log
+endef
+
+# Collect the views of the layouts given, without building them
+handoff-collect:
+	@rm -rf $(HANDOFF_NEW)
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF_NEW) --rules $(HANDOFF_RULES) $(HANDOFF_FILES)
+	$(call handoff_sdc,rpc_tile,func)
+	$(call handoff_sdc,rpc_tile,shift)
+	$(call handoff_sdc,rpc_top,func,rpc_tile_TT.lib)
+	$(call handoff_sdc,rpc_top,shift,rpc_tile_TT.lib)
+	@rm -rf $(HANDOFF_OUT) && mv $(HANDOFF_NEW) $(HANDOFF_OUT)
+	@echo "hand-off in $(HANDOFF_OUT)"
+
+# Floorplan picture of the routed top, with signal routing hidden
+FLOORPLAN_DEF ?= build/rpc_top/final.def
+FLOORPLAN_LEFS ?= $(TOP_LEFS)
+FLOORPLAN_PICTURE ?= build/rpc_top/floorplan.png
+PYTHON_EXE ?= /opt/eda/bin/python
+
+picture-floorplan-top: $(FLOORPLAN_DEF)
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(FLOORPLAN_DEF) $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef)) \
+	  --output $(FLOORPLAN_PICTURE)
+
+# Hold buffers of the routed top, by cause
+# Point HOLD_NETLIST and HOLD_TILE_LEF at saved copies to count another layout.
+HOLD_NETLIST ?= build/rpc_top/final.v
+HOLD_REPORT ?= build/rpc_top/hold_buffers.txt
+HOLD_TILE_LEF ?= build/rpc_tile/rpc_tile.lef
+HOLD_LEFS ?= $(filter-out build/rpc_tile/rpc_tile.lef,$(TOP_LEFS)) $(HOLD_TILE_LEF)
+HOLD_CENSUS = $(PYTHON) scripts/hold_buffers.py $(foreach lef,$(HOLD_LEFS),--lef $(lef))
+
+hold-buffers-top: $(HOLD_NETLIST)
+	$(HOLD_CENSUS) $(HOLD_NETLIST) --report $(HOLD_REPORT)
+
+# The census on two broken copies of the netlist, which must both fail
+# One copy has its hold buffers renamed, so that none is found, and the other has a line that no netlist holds.
+HOLD_BROKEN ?= build/hold_buffers_broken
+
+hold-buffers-broken: $(HOLD_NETLIST)
+	@mkdir -p $(HOLD_BROKEN)
+	@sed -E 's/\<hold([0-9]+)\>/spare\1/g' $(HOLD_NETLIST) > $(HOLD_BROKEN)/no_hold.v
+	@sed '3i\ always @(posedge clk);' $(HOLD_NETLIST) > $(HOLD_BROKEN)/unparsed.v
+	@for fault in no_hold unparsed; do \
+	  echo "hold buffer census on $(HOLD_BROKEN)/$$fault.v: log in $(HOLD_BROKEN)/$$fault.log"; \
+	  $(HOLD_CENSUS) $(HOLD_BROKEN)/$$fault.v > $(HOLD_BROKEN)/$$fault.log 2>&1 \
+	    && { echo "FAIL the census passes $(HOLD_BROKEN)/$$fault.v"; exit 1; }; \
+	  grep '^FAIL' $(HOLD_BROKEN)/$$fault.log | sed 's/^/  /'; \
+	done
+	@grep -q '^FAIL no hold buffer' $(HOLD_BROKEN)/no_hold.log \
+	  || { echo "FAIL the census fails without hold buffers, but not for want of them"; exit 1; }
+	@grep -q '^FAIL .*unparsed.v:3: unparsed' $(HOLD_BROKEN)/unparsed.log \
+	  || { echo "FAIL the census fails on the unparsed line, but not at line 3"; exit 1; }
+	@echo "PASS the census fails on a netlist without hold buffers and on an unparsed line"
 
 clean-tile:
 	rm -rf build/rpc_tile
