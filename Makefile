@@ -27,7 +27,8 @@ all: place-tile
 synth-tile: build/rpc_tile/synth.v
 
 build/rpc_tile/keys/synth.key: FORCE
-	@$(KEY) $@ $(TILE_RTL) constraints/rpc_tile.func.sdc constraints/rpc_tile.ports.sdc tools/synth.tcl tools/flow.mk
+	@$(KEY) $@ $(TILE_RTL) constraints/rpc_tile.func.sdc constraints/rpc_tile.ports.sdc constraints/rpc_tile.lane.sdc \
+	  tools/synth.tcl tools/flow.mk
 
 build/rpc_tile/synth.v: build/rpc_tile/keys/synth.key
 	$(call synthesize,rpc_tile,rpc_tile,constraints/rpc_tile.func.sdc,,$(TILE_RTL))
@@ -148,7 +149,8 @@ abstract-tile: $(TILE_VIEWS) $(TILE_CORNER_VIEWS)
 
 build/rpc_tile/keys/views.key: build/rpc_tile/$(TILE_VIEW_STAGE).def FORCE
 	@$(KEY) $@ build/rpc_tile/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SPEF) flow/rpc_tile/views.sdc \
-	  constraints/rpc_tile.ports.sdc flow/write_views.tcl tools/flow.mk
+	  flow/rpc_tile/timing.sdc constraints/rpc_tile.ports.sdc constraints/rpc_tile.lane.sdc flow/write_views.tcl \
+	  tools/flow.mk
 
 $(TILE_VIEWS) &: build/rpc_tile/keys/views.key
 	$(call write_view,rpc_tile,build/rpc_tile/$(TILE_VIEW_STAGE).odb,SS,build/rpc_tile/rpc_tile_SS.lib,flow/rpc_tile/views.sdc,build/rpc_tile/rpc_tile.lef,$(TILE_VIEW_SPEF))
@@ -364,30 +366,34 @@ $(TOP_LEF): build/rpc_top/final.def
 FLAT_TOP ?= build/rpc_top
 FLAT_TILE ?= build/rpc_tile
 FLAT_TILE_NETLIST ?= $(FLAT_TILE)/final.v
-FLAT_SDC ?= constraints/rpc_top.flat.sdc
+FLAT_SDC ?= constraints/rpc_top.func.sdc
+FLAT_TILE_SDC ?= constraints/rpc_top.flat.sdc
 FLAT_OUT ?= build/flat_timing
 FLAT_CORNERS := SS TT FF
 $(foreach corner,$(FLAT_CORNERS),$(eval FLAT_VIEW_$(corner) ?= $(FLAT_TILE)/rpc_tile_$(corner).lib))
 FLAT_TOP_FILES = $(FLAT_TOP)/final.v $(FLAT_TOP)/rpc_top.spef
 
 # Flat timing across the tiles against timing on the tile views, at one corner and in one mode
-# The top is timed twice, flat with every tile's netlist and parasitics, and on the tile views as sign-off times
-# it. Every tile pin but the clock must give the same worst setup and hold slack in both, within 10 ps. To see the
-# check fail on a wrong view, give one corner another corner's view (FLAT_VIEW_FF=build/rpc_tile/rpc_tile_TT.lib).
-# Target, corner, constraints, name of the run's files
+# The top is timed twice, on the tile views as sign-off times it, and flat with every tile's netlist and
+# parasitics. The flat session reads the constraints as the views session wrote them, with the port budgets
+# counted from the same register, and the tiles' own exceptions. Every tile pin but the clock must give the same
+# worst setup and hold slack in both, within 10 ps. To see the check fail on a wrong view, give one corner
+# another corner's view (FLAT_VIEW_FF=build/rpc_tile/rpc_tile_TT.lib).
+# Target, corner, constraints, name of the run's files, the tiles' own constraints when read flat
 define flat_timing_run
 $(1): $(FLAT_TOP)/final.def $(FLAT_TILE)/final.def $(FLAT_VIEW_$(2))
 	@mkdir -p $(FLAT_OUT)
-	$$(call hierarchy_timing,scripts/flat_timing.tcl,flat,$(2),$(FLAT_TOP_FILES),$(FLAT_TILE_NETLIST) $(FLAT_TILE)/rpc_tile.spef,$(3),$(FLAT_OUT)/flat_$(4).log,TIMING_TABLE=$(FLAT_OUT)/flat_$(4).tsv)
-	$$(call hierarchy_timing,scripts/flat_timing.tcl,views,$(2),$(FLAT_TOP_FILES),$(FLAT_VIEW_$(2)),$(3),$(FLAT_OUT)/views_$(4).log,TIMING_TABLE=$(FLAT_OUT)/views_$(4).tsv)
+	$$(call hierarchy_timing,scripts/flat_timing.tcl,views,$(2),$(FLAT_TOP_FILES),$(FLAT_VIEW_$(2)),$(3),$(FLAT_OUT)/views_$(4).log,TIMING_TABLE=$(FLAT_OUT)/views_$(4).tsv TIMING_SDC_OUT=$(FLAT_OUT)/views_$(4).sdc)
+	$$(call hierarchy_timing,scripts/flat_timing.tcl,flat,$(2),$(FLAT_TOP_FILES),$(FLAT_TILE_NETLIST) $(FLAT_TILE)/rpc_tile.spef,$(FLAT_OUT)/views_$(4).sdc $(5),$(FLAT_OUT)/flat_$(4).log,TIMING_TABLE=$(FLAT_OUT)/flat_$(4).tsv)
 	$$(PYTHON) scripts/flat_timing.py $(4) $(FLAT_OUT)/flat_$(4).tsv $(FLAT_OUT)/views_$(4).tsv \
 	  --differences $(FLAT_OUT)/differences_$(4).tsv
 endef
 
-# The shift mode holds scan_en high, so only the chains cross the tile pins
+# The shift mode holds scan_en high. The tile views leave out the lane register's paths in both modes, so the
+# flat tiles take the same exception in both.
 FLAT_SHIFT_SDC ?= constraints/rpc_top.shift.sdc
-$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_run,flat-timing-$(corner),$(corner),$(FLAT_SDC),$(corner))))
-$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_run,flat-timing-shift-$(corner),$(corner),$(FLAT_SHIFT_SDC),shift_$(corner))))
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_run,flat-timing-$(corner),$(corner),$(FLAT_SDC),$(corner),$(FLAT_TILE_SDC))))
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_run,flat-timing-shift-$(corner),$(corner),$(FLAT_SHIFT_SDC),shift_$(corner),$(FLAT_TILE_SDC))))
 
 # Flat timing at every corner in both modes
 # Each run is judged even where another fails.

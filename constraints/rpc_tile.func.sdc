@@ -15,8 +15,9 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Port budgets
+# Port budgets and the lane register
 source constraints/rpc_tile.ports.sdc
+source constraints/rpc_tile.lane.sdc
 
 # Scan ports
 # With scan_en low no path starts at scan_in. The path from the last flop of each chain to scan_out carries

@@ -38,9 +38,3 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # lane_id is tied in the top and never switches, and the lane register takes it on every clock.
 set_input_delay {*}$outside -max 65 [get_ports lane_id*]
 set_input_delay {*}$outside -min 0 [get_ports lane_id*]
-
-# Paths from the lane register to functional endpoints are false. The register holds its instance's tied lane
-# number from the first clock on, so its output never switches once the core is out of reset, and the tile
-# asserts that it stays stable. Flat timing of the top would otherwise take the tied values of each copy as
-# switching together. Its scan hops stay timed, so that the layout repairs hold on them.
-set_false_path -from [get_cells {lane[*]*}] -to [concat [get_pins */D] [get_pins */ENA] [all_outputs]]

@@ -2,6 +2,14 @@
 
 source scripts/read_hierarchy.tcl
 
+# Write the constraints as the views session resolved them
+# The port budgets count from the register nearest the mean clock arrival. On the views that is a top register,
+# as in sign-off, while flat timing would also count the tiles' flops. The flat session reads these instead.
+if {$analysis eq "views" && [info exists ::env(TIMING_SDC_OUT)]} {
+  write_sdc $::env(TIMING_SDC_OUT)
+  puts "views timing at $corner: constraints written to $::env(TIMING_SDC_OUT)"
+}
+
 # Write the worst setup and hold slack through every tile pin but the clock
 # A flat tile pin whose net ends at the pin, such as the chain outputs of the last tile, has no slack at all. It
 # is written as INF, as the views give it.

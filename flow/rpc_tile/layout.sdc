@@ -6,4 +6,4 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 
 # Clock, loads, derates and port budgets
-source flow/rpc_tile/views.sdc
+source flow/rpc_tile/timing.sdc
