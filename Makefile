@@ -37,7 +37,7 @@ build/rpc_tile/synth.v: build/rpc_tile/keys/synth.key
 synth-top: build/rpc_top/synth.v
 
 build/rpc_top/keys/synth.key: FORCE
-	@$(KEY) $@ $(TOP_RTL) $(wildcard constraints/rpc_top.*.sdc) tools/synth.tcl tools/flow.mk
+	@$(KEY) $@ $(TOP_RTL) $(filter-out %.flat.sdc,$(wildcard constraints/rpc_top.*.sdc)) tools/synth.tcl tools/flow.mk
 
 build/rpc_top/synth.v: build/rpc_top/keys/synth.key
 	$(call synthesize,rpc_top,rpc_top,constraints/rpc_top.func.sdc,rpc_tile,$(TOP_RTL))
@@ -49,7 +49,8 @@ ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 # reruns only when that key changes. The stage's database is kept beside its DEF.
 define level_layout
 $(1)_RESULTS := build/$(1)/flow/results/asap7/$(1)/base
-$(1)_SETTINGS = $$(wildcard flow/$(1)/*) $$(wildcard constraints/$(1).*.sdc) flow/write_def.tcl tools/flow.mk
+$(1)_SETTINGS = $$(wildcard flow/$(1)/*) $$(filter-out %.flat.sdc,$$(wildcard constraints/$(1).*.sdc)) flow/write_def.tcl \
+  tools/flow.mk
 
 build/$(1)/keys/floorplan.key: build/$(1)/synth.v $(2) FORCE
 	@$$(KEY) $$@ build/$(1)/synth.v $(2) $$($(1)_SETTINGS)
@@ -469,7 +470,8 @@ clock-top-broken: build/rpc_top/final.def build/rpc_tile/final.def
 # SIGNOFF_FLAGS=--record to write the figures into runs/signoff.csv.
 SIGNOFF_CHECKS = signoff-tile signoff-top check-routed-tile check-routed-top check-database-broken clock-tile \
   clock-top clock-top-broken check-targets check-targets-faults flat-timing flat-timing-broken scan-shift \
-  scan-shift-broken reset-x reset-x-broken equiv-tile equiv-top
+  scan-shift-broken reset-x reset-x-broken equiv-tile equiv-top hold-buffers-top hold-buffers-broken handoff-collect \
+  picture-floorplan-top
 
 signoff:
 	$(MAKE) --no-print-directory final-tile
