@@ -516,15 +516,16 @@ rpc_top_SETTINGS += build/rpc_tile/rpc_tile_TT.lib build/rpc_tile/rpc_tile_FF.li
 
 $(eval $(call level_route,rpc_top,eco))
 
-# Slew repair of the routed top
+# Slew and timing repair of the routed top
 # The top's longest nets from the tiles' pins can end a few ps over the slew limit once routed, because the
 # layout repairs slew on its placement estimate. This stage extracts the routed top, buffers every net within
-# 20 ps of the limit halfway to its worst load, and routes those nets again, before the final stage.
+# 20 ps of the limit halfway to its worst load, and routes those nets again. It then repairs setup at SS and
+# hold at FF on the extracted wires, with 10 ps and 5 ps in hand, before the final stage.
 build/rpc_top/keys/eco.key: build/rpc_top/route.def FORCE
-	@$(KEY) $@ build/rpc_top/route.odb flow/eco_slew.tcl tools/eco.mk $(rpc_top_SETTINGS)
+	@$(KEY) $@ build/rpc_top/route.odb flow/eco_slew.tcl tools/eco.mk tools/eco_hooks.tcl $(rpc_top_SETTINGS)
 
 build/rpc_top/eco.def: build/rpc_top/keys/eco.key
-	$(call eco_slew,rpc_top,build/rpc_top/route.odb,$(rpc_top_RESULTS)/5_route.odb,$(call corner_libs,SS) $(SRAM_LIBS) build/rpc_tile/rpc_tile_SS.lib)
+	$(call eco_slew,rpc_top,build/rpc_top/route.odb,$(rpc_top_RESULTS)/5_route.odb,$(call corner_libs,SS) $(SRAM_LIBS) build/rpc_tile/rpc_tile_SS.lib,$(call corner_libs,FF) $(SRAM_LIBS) build/rpc_tile/rpc_tile_FF.lib,10,5)
 	$(call write_def,$(rpc_top_RESULTS)/5_route.odb,$@)
 	cp $(rpc_top_RESULTS)/5_route.odb build/rpc_top/eco.odb
 
@@ -566,7 +567,7 @@ HANDOFF_FILES = rpc_tile.gds=$(HANDOFF_TILE)/final.gds rpc_tile.lef=$(HANDOFF_TI
   rpc_tile.v=$(HANDOFF_TILE)/final.v rpc_tile.pins=$(HANDOFF_TILE)/rpc_tile.pins \
   $(foreach corner,$(HANDOFF_CORNERS),rpc_tile_$(corner).lib=$(HANDOFF_TILE)/rpc_tile_$(corner).lib \
     rpc_tile_$(corner).spef=$(HANDOFF_TILE)/rpc_tile.spef) \
-  $(foreach sdc,$(HANDOFF_MODES) ports,rpc_tile.$(sdc).sdc=$(HANDOFF_CONSTRAINTS)/rpc_tile.$(sdc).sdc) \
+  $(foreach sdc,$(HANDOFF_MODES) ports lane,rpc_tile.$(sdc).sdc=$(HANDOFF_CONSTRAINTS)/rpc_tile.$(sdc).sdc) \
   rpc_top.gds=$(HANDOFF_TOP)/final.gds rpc_top.lef=$(HANDOFF_TOP)/rpc_top.lef rpc_top.v=$(HANDOFF_TOP)/final.v \
   rpc_top.pins=$(HANDOFF_TOP)/rpc_top.pins rpc_top.spef=$(HANDOFF_TOP)/rpc_top.spef \
   $(foreach sdc,$(HANDOFF_MODES) ports crossings,rpc_top.$(sdc).sdc=$(HANDOFF_CONSTRAINTS)/rpc_top.$(sdc).sdc)

@@ -1,9 +1,19 @@
-# Slew repair of a routed level
+# Slew and timing repair of a routed level
 
 read_db $::env(ECO_DATABASE)
+source $::env(ECO_HOOKS)
+
+# Read the slow and the fast corner
+# Setup is judged at the slow corner and hold at the fast one, so that a repair of one keeps the other.
+define_corners slow fast
 foreach lib $::env(ECO_LIBS) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
 }
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+# Constrain the ports from the built tree's mean clock arrival, as after the tree
+set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -22,7 +32,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Extract the routed wires at the slow corner
   extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
   write_spef $::env(ECO_SPEF)
-  read_spef $::env(ECO_SPEF)
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
 
   # Find the nets of the pins within the margin
   set report_file [expr {$round == 1 ? $::env(ECO_REPORT) : "$::env(ECO_REPORT).$round"}]
@@ -99,9 +110,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
   check_placement
 }
 
-# Judge the repaired nets again on their new wires
+# Repair the last setup and hold misses on the routed wires
+# The layout repairs timing on its global routes. On the routed top, hold buffers on a depth copy's address met
+# longer wires, and two ends missed setup by up to 4.7 ps in sign-off's extraction.
+remove_fillers
+routed_timing_repair $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+# Judge the repaired layout again on its new wires
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
 write_spef $::env(ECO_SPEF)
-read_spef $::env(ECO_SPEF)
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 report_check_types -max_slew -violators -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 write_db $::env(ECO_OUTPUT)
