@@ -66,9 +66,10 @@ A row beside a macro gets no tap when it is shorter than 14 um, so every channel
 which cells stand is at least 14 um wide between the macro halos. The halos are
 0.432 um east and west of a macro (eight sites) and 0.54 um north and south (two
 rows), so a pin channel must be at least 14.86 um wide. The pin channels are 15.2 um
-(depth copies) and about 15.3 um (color banks). Rows shorter than 14 um are removed
-when the rows are cut around the macros, so the tile channels, the sliver east of
-the last depth copy and the spaces behind the macros hold no cells.
+(depth copies) and 17.928 um (color banks), and the back-to-back gaps are 26.288 um.
+Rows shorter than 14 um are removed when the rows are cut around the macros, so the
+tile channels, the sliver east of the last depth copy and the spaces behind the
+macros hold no cells.
 
 .. list-table:: Regions where cells are placed
    :header-rows: 1
@@ -146,57 +147,59 @@ for its M4 pins to lie on tracks, so the memory row starts at y = 1.368 um.
      - Tile x
      - Depth copy x
    * - 0
-     - 155.280
-     - 162.340
+     - 152.688
+     - 161.044
      - 8
-     - 444.624
-     - 451.684
+     - 452.400
+     - 460.756
    * - 1
-     - 191.472
-     - 194.260
+     - 190.176
+     - 192.964
      - 9
-     - 480.816
-     - 483.604
+     - 489.888
+     - 492.676
    * - 2
      - 227.616
-     - 234.676
+     - 235.972
      - 10
-     - 516.960
-     - 524.020
+     - 527.328
+     - 535.684
    * - 3
-     - 263.808
-     - 266.596
+     - 265.104
+     - 267.892
      - 11
-     - 553.152
-     - 555.940
+     - 564.816
+     - 567.604
    * - 4
-     - 299.952
-     - 307.012
+     - 302.544
+     - 310.900
      - 12
-     - 589.296
-     - 596.356
+     - 602.256
+     - 610.612
    * - 5
-     - 336.144
-     - 338.932
+     - 340.032
+     - 342.820
      - 13
-     - 625.488
-     - 628.276
+     - 639.744
+     - 642.532
    * - 6
-     - 372.288
-     - 379.348
+     - 377.472
+     - 385.828
      - 14
-     - 661.632
-     - 668.692
+     - 677.184
+     - 685.540
    * - 7
-     - 408.480
-     - 411.268
+     - 414.960
+     - 417.748
      - 15
-     - 697.824
-     - 700.612
+     - 714.672
+     - 717.460
 
-Tiles are at y = 99.600 um and depth copies at y = 1.368 um. The bank columns are at
-x = 283.316, 355.652, 427.988 and 500.324 um, with banks 0 to 3 at y = 1.368 um and
-banks 4 to 7 at y = 43.560 um.
+Tiles are at y = 99.600 um and depth copies at y = 1.368 um. The tile pitch is
+37.440 or 37.488 um, because the origins are rounded to the track grid, so the tile
+channels are 9.576 or 9.624 um. The bank columns are at x = 284.612, 359.540, 434.468
+and 509.396 um, in the gaps between lanes 3 and 4, 5 and 6, 7 and 8, and 9 and 10, with
+banks 0 to 3 at y = 1.368 um and banks 4 to 7 at y = 43.560 um.
 
 Pins
 ====
@@ -220,6 +223,7 @@ west to east.
      - M5
    * - South, near the middle
      - ``clk``, in the centre of the memory-row channel nearest the middle of the edge
+       (x = 376.912 um, the pin channel of banks 1 and 5)
      - M7
    * - North, west region
      - output stream (``out_valid``, ``out_ready``, ``out_data``), display timing
@@ -256,7 +260,7 @@ the tiles' M5 straps.
      - 0.12
      - 5.4
    * - M8
-     - horizontal mesh over the whole strip
+     - horizontal mesh over the whole strip, a VSS and a VDD strap 1.0 um apart
      - 1.6
      - 8.0
    * - M9
@@ -265,12 +269,25 @@ the tiles' M5 straps.
      - 8.0
 
 Stacked vias join M8 to every M5 strap that it crosses, the tiles' supply pins
-included. The stacks hold eight cuts a level (four over the SRAMs), which keeps most
-of M6 and M7 under an M8 strap free for signals. M6 is the only horizontal layer
-over the memory row, so the SRAM straps are sparser there. The cut pitch is 0.078 um
-on V5 to V7 and 0.114 um on V8, as the ASAP7 deck needs. M8 and M9 get the extraction
-rules' resistance (8.4e-3 and 8.9e-3) before the drop analysis of the flow
-(``flow/rpc_top/layer_rc.tcl``).
+included. Over the tiles the stacks take the whole strap width (20 cuts on V5 and V6,
+21 on V7), because the top routes few signals on M6 and M7 there. Their M6 landing is
+then 1.54 um tall, over the deck's 0.64 um, which Top sign-off 5 found; they are to go
+back to eight cuts a level. Elsewhere they hold
+eight cuts a level (four over the SRAMs), which keeps most of M6 and M7 under an M8
+strap free for signals. M6 is the only horizontal layer over the memory row, so the
+SRAM straps are sparser there. The cut pitch is 0.078 um on V5 to V7 and 0.114 um on
+V8, as the ASAP7 deck needs. M8 and M9 get the extraction rules' resistance (8.4e-3
+and 8.9e-3) before the drop analysis of the flow (``flow/rpc_top/layer_rc.tcl``).
+
+The M8 pairs are placed so that one pair is centred on the tiles' mid-height
+(y = 155.355 um, the VSS strap below and the VDD strap above). The drop analysis of
+the top feeds each tile's current in at the middle of each of the tile's M5 straps, so
+a stack of each net lies about 0.5 um from that point. With a single M8 strap at that
+height, the VDD current ran 4 um along the 0.12 um M5 strap to the nearest stack (Top
+drop 1, section Cause). ``flow/rpc_top/pdn.tcl`` takes the height from the placed
+tiles. The tile's own five M5 strap pairs (0.12 um wide, 0.072 um apart, 5.4 um pitch)
+are centred in its core, so that no tile cell lies more than 2.7 um from a strap
+(``flow/rpc_tile/pdn.tcl``).
 
 The static drop budget is 2.0% of each rail at the top and 0.5% inside the tile. The
 feed points model the chip's grid. Its supply straps, 40 um apart for each net, cross
@@ -278,19 +295,34 @@ every M9 strap of the block, and each crossing is a feed point. The
 ``[power]`` table of ``signoff/rpc_top.toml`` lists them. You rewrite it with
 ``scripts/feed_points.py`` from the placed DEF whenever the outline changes.
 
-An estimate of the drop on the placed layout, with 11.25 mW for each tile
-(90% of 200 mW), 3 mW for each depth copy, 1.5 mW for each bank and the top's own
-cells at the tool's default activity, gives 0.93% on VDD and 0.76% on VSS. If only
-one feed point every 40 um in both directions is assumed, the drop is 1.85%, so the
-grid still meets the budget with bumps in place of the chip's straps. Both figures
-rest on an early tile abstract and on the SRAMs' stated power, so they are
-estimates.
+The current grid gave the drops below. The final figures are those of the whole
+sign-off, in the README (section Targets and results).
+
+.. list-table:: Static drop of the current grid
+   :header-rows: 1
+
+   * - Run
+     - Layout and analysis
+     - VDD
+     - VSS
+   * - rpc_top-drop-1b
+     - the grid rebuilt on the routed top of Top route 3, drop analysis alone
+     - 1.52%
+     - 1.76%
+   * - rpc_top-route-4a
+     - the grid laid out by the flow in a layout before Top route 4, partial sign-off
+     - 1.52%
+     - 1.80%
+   * - rpc_tile-route-3
+     - the tile, partial sign-off
+     - 0.30%
+     - 0.30%
 
 Clock trunk
 ===========
 
 The core clock enters at ``clk`` in the south edge, in the memory-row channel
-nearest the middle (x = 371.7 um). The tree builder of the layout tools builds one
+nearest the middle (x = 376.912 um). The tree builder of the layout tools builds one
 tree for ``clk`` from there, with a skew bound of 40 ps and a leaf slew of 50 ps
 (``tools/flow.mk``). Its upper levels are routed on M6 and M7
 (``flow/rpc_top/route_layers.tcl``), with double spacing on the upper half of the
@@ -329,8 +361,9 @@ a small tree of its own in the west region.
      - the SRAM pin latency
 
 A lead of 50 ps in the pin latency delays the whole tree by about 130 ps and puts
-the tile clock pins at about 420 ps, so the latency is 35 ps, which gives a lead of
-about 27 ps at SS. The measured figures of each run are in the run records.
+the tile clock pins at about 420 ps, so the latency is 35 ps, which gave a lead of
+about 27 ps at SS in Top clock tree 1. The measured figures of each run are in the
+run records.
 
 Routing
 =======
@@ -342,6 +375,10 @@ tracks. The flow's own repair after global routing also buffers nets that run ov
 the tiles against crosstalk, which no limit asks for. It added 19,000 buffers and
 left 28,000 tracks of overflow, so it is skipped, and
 ``flow/rpc_top/route_repair.tcl`` repairs setup and hold alone on the global routes.
+This repair and the one after the clock tree keep 15 ps of setup slack in hand
+(``SETUP_SLACK_MARGIN``), because the routed top read up to 6 ps worse in the
+sign-off's extraction than in the layout's last report and the long port and crossbar
+paths move by more between layouts. Hold keeps 5 ps in hand, as in the tile.
 
 Scan
 ====
@@ -351,10 +388,18 @@ the floorplan (``DFFHQNx*`` to ``SDFHx*``). The reset synchronizers and stretche
 (``u_core_reset``, ``u_config_reset``) and the two stages of each handshake
 synchronizer stay plain, as ``SCAN_PLAIN_FLOPS`` lists them. The reset flops clear
 asynchronously, and no ASAP7 scan flop has a clear. ``scan_en`` drives every SE pin.
-``flow/rpc_top/scan_stitch.tcl`` places the design once, sorts the scan flops by
-clock domain, orders them in 20 um columns, up one column and down the next, and
-splits each domain into its chains. Each chain starts at the end nearer its
-``scan_in`` pin. The chains invert, because the scan flops have only QN.
+``flow/rpc_top/scan_stitch.tcl`` places the design once and sorts the scan flops by
+clock domain. In each domain it groups the flops by the clock gate that drives them,
+orders the gates by the centre of their flops in 20 um columns, up one column and down
+the next, and orders the flops of each gate's group in the same way. The chains then
+run gate by gate, and each domain is split into its chains. Each chain starts at the
+end nearer its ``scan_in`` pin. The chains invert, because the scan flops have only QN.
+
+The flops behind one clock gate share a branch of the tree down to their leaves, so a
+scan hop inside a gate's group needs no hold buffer, while hops between branches that
+split near the root need one or two. Chains stitched by location alone, as in Top
+route 3, hopped between groups at almost every flop. The hold repair put 10,069 buffers
+on scan hops there and 595 in Top route 4 (Top hold 1, section Causes).
 
 .. list-table:: Chains at LANES = 16
    :header-rows: 1
@@ -411,10 +456,10 @@ and the limits below.
 Status
 ======
 
-The top has been built through the clock tree, global and detailed routing and
-the final GDS, with the tile's routed GDS merged, on the routed tile's views at SS,
-TT and FF (Top clock tree 1 and Top routing 1, in the run records). Its sign-off
-is in Top sign-off 1.
+The positions in this document are those of the routed layouts of runs
+rpc_tile-route-3 and rpc_top-route-4. The README holds their sign-off figures and
+what is still open (sections Targets and results, and What is closed and what is
+open).
 
 Checking the routed layouts
 ===========================
@@ -476,7 +521,7 @@ straps across the block and are not listed.
 
 .. code-block:: text
 
-   S 143 clk M5 13.308 0.100
+   S 143 clk M5 13.932 0.100
 
 The target check fails when a pin order file no longer matches its DEF.
 

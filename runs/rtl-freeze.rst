@@ -10,5 +10,24 @@ and 100% in the tile) and the mutants were run on this RTL, and no report of the
 After the freeze, an RTL change needs a reason from a report, a review or a failing test, and its commit message
 names that reason. Changes of the layout, the constraints and the testbench do not reopen the freeze.
 
-The die areas at the freeze join the sign-off settings of each level as goals on ``die_area_um2``: 3,110 um2
-for the tile (27.864 x 111.51 um) and 158,100 um2 for the top (743.904 x 212.49 um).
+The die areas at the freeze are goals on ``die_area_um2``, now in the specification's limits of each level:
+3,150 um2 for the tile (27.864 x 111.51 um, 3,107 um2) and 158,100 um2 for the top (743.904 x 212.49 um,
+158,072 um2).
+
+Changes after the freeze
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - bdbc88c
+     - An assertion in ``rpc_tile`` that the lane register never changes once the core is out of reset. The
+       logic is unchanged.
+     - Flat timing 1: the constraints take the register's paths as false, which the assertion guards, with the
+       planted fault ``tests/faults/lane_changes.patch``.
+
+A loop of the last tile's result outputs back to its east inputs in ``rpc_top`` was built and reviewed, and
+dropped before any commit (design review, row E).

@@ -48,3 +48,14 @@ rpc_tile-signoff-3,rpc_tile,signoff,35f7d6a,12.9,0.0,6.0,0,0,2005,11969,SIGNOFF 
 rpc_top-signoff-2,rpc_top,signoff,0ea300c,-,-,-,-,-,-,66296,stopped after electrical failed on 2 pins 1.2 ps over the slew limit; slack and gate-level simulation passed
 rpc_top-signoff-3,rpc_top,signoff,b599867,24.1,0.0,3.7,0,0,10550,66261,SIGNOFF FAIL on ir alone (VDD 2.37%, VSS 1.85%); DRC clean in 330 of 1650 windows; levels and goals pass
 rpc_top-signoff-4,rpc_top,signoff,b599867,24.1,0.0,3.7,0,0,10550,66261,the same layout with the VDD drop listed; SIGNOFF OPEN
+rpc_tile-route-3a,rpc_tile,route,acc6d0b+,12.1,0.0,6.1,0,0,2036,-,lane register exception; tile drop 0.61% VDD and 0.70% VSS at cells 4.7 um from the last M5 strap; not kept
+rpc_top-drop-1a,rpc_top,ir,b599867+,-,-,-,-,-,-,-,Top route 3 regridded with full-width stacks over the tiles; ir alone: VDD 2.04% VSS 1.85%
+rpc_top-drop-1b,rpc_top,ir,b599867+,-,-,-,-,-,-,-,as 1a with a VSS and VDD M8 pair 1.0 um apart on the tiles' mid-height; ir alone: VDD 1.52% VSS 1.76%
+rpc_top-route-4a,rpc_top,route,acc6d0b+,5.0,0.0,5.2,4,0,86168,-,new grid; last tile's result outputs looped back (dropped); 19884 hold buffers; partial sign-off: ir 1.52% VDD 1.80% VSS; setup -1.1 ps at SS on disp_stall
+rpc_top-route-4b,rpc_top,route,acc6d0b+,-38.7,-,5.6,3,0,85302,-,as 4a with the chains stitched gate by gate; 9690 hold buffers; setup -13.6 ps in the layout's final report
+rpc_tile-route-3b,rpc_tile,route,acc6d0b+,9.3,0.0,6.2,0,0,2035,-,M5 strap pairs centred; partial sign-off: setup +9.0 ps hold +5.6 ps drop 0.28% VDD 0.25% VSS
+rpc_top-route-4c,rpc_top,route,acc6d0b+,14.4,0.0,1.4,5,0,86275,71915,as 4b without the loop and with 15 ps setup margin; 9919 hold buffers; partial sign-off: slack passes
+rpc_tile-route-3,rpc_tile,route,7648e9a,8.2,0.0,5.6,0,0,2023,-,lane exception in the views and functional sign-off only; partial sign-off: setup +10.9 ps hold +5.0 ps drop 0.30% and 0.30%
+rpc_top-route-4,rpc_top,route,7648e9a,24.3,0.0,5.6,10,0,85586,60854,route-4c on rpc_tile-route-3; 12971 hold buffers; flat timing agrees but at SS on 22 slacks of the last tile's east chain
+rpc_tile-signoff-4,rpc_tile,signoff,638a2f8,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; drop 0.30% VDD and VSS at 5.16 mW; 4 exceptions
+rpc_top-signoff-5,rpc_top,signoff,638a2f8,11.3,0.0,5.8,0,320,10182,60889,make signoff from a fresh clone; SIGNOFF FAIL on drc alone: M6.W.2 and V7.M7.EN.1 at the 20-cut stacks over the tiles; drop 1.52% VDD 1.78% VSS at 263.3 mW; routed ECO repaired setup from -4.7 ps

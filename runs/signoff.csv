@@ -2,32 +2,32 @@ name,figure,value
 rpc_tile,bench_lanes,16
 rpc_tile,bench_pixel_layers,12544
 rpc_tile,bench_stripe_cycles,12108
-rpc_tile,cell_area_um2,2004.58
+rpc_tile,cell_area_um2,1992.87
 rpc_tile,core_area_um2,2957.76
 rpc_tile,die_area_um2,3107.11
-rpc_tile,excepted_endpoints,2
-rpc_tile,exceptions,3
-rpc_tile,hold_slack_ns,0.005963
+rpc_tile,excepted_endpoints,38
+rpc_tile,exceptions,4
+rpc_tile,hold_slack_ns,0.004976
 rpc_tile,period_ns,0.709
-rpc_tile,power_mw,5.1499
-rpc_tile,setup_slack_ns,0.012917
-rpc_tile,synth_cells,9821
-rpc_tile,timed_endpoints,12426
-rpc_tile,wire_length_um,53250.6
+rpc_tile,power_mw,5.1559
+rpc_tile,setup_slack_ns,0.010886
+rpc_tile,synth_cells,9874
+rpc_tile,timed_endpoints,12422
+rpc_tile,wire_length_um,52859
 rpc_top,bench_lanes,16
 rpc_top,bench_pixel_layers,12544
 rpc_top,bench_stripe_cycles,12108
-rpc_top,cell_area_um2,10549.9
+rpc_top,cell_area_um2,10182.4
 rpc_top,core_area_um2,155497
 rpc_top,die_area_um2,158072
 rpc_top,excepted_endpoints,349
 rpc_top,exceptions,12
-rpc_top,hold_slack_ns,0.003718
+rpc_top,hold_slack_ns,0.005775
 rpc_top,max_delays_ns,4.709
 rpc_top,period_ns,0.709
-rpc_top,power_mw,262.887
-rpc_top,setup_slack_ns,0.024055
+rpc_top,power_mw,263.305
+rpc_top,setup_slack_ns,0.011337
 rpc_top,synth_cells,38847
 rpc_top,throughput_ratio,1.03601
 rpc_top,timed_endpoints,84265
-rpc_top,wire_length_um,1.00423e+06
+rpc_top,wire_length_um,1.01732e+06
