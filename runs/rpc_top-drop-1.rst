@@ -67,6 +67,10 @@ Each attempt rebuilt the grid of the routed Top route 3 in a copy of its databas
      - as 1b, Top route 4 in the whole run of commit 638a2f8
      - 1.52%
      - 1.78%
+   * - rpc_top-drop-1c
+     - as 1b with eight cuts a level over the tiles, on Top route 4 regridded
+     - 1.79%
+     - 1.88%
 
 In rpc_top-drop-1b the middle of tile 15's VDD strap lies 0.55 um from the nearest cut of a stack, and the M5
 segment loses 2.6 mV of the 9.1 mV there. VSS loses 3.5 mV of 9.6 mV in the same way. The M8 pair keeps the
@@ -80,7 +84,8 @@ no cell lies more than 2.7 um from one; the tile laid out after the lane registe
 
 The whole sign-off of that layout then found DRC markers at the stacks over the tiles: with 20 cuts a level their
 M6 landing is 1.54 um tall where the deck allows 0.64 um (Top sign-off 5). The full-width stacks of 1a and 1b must
-go back to eight cuts a level.
+go back to eight cuts a level. Run rpc_top-drop-1c shows the M8 pair alone keeping the drop at 1.79% on VDD and
+1.88% on VSS, 2.09% and 2.18% with the tile's; that grid has not been laid out and signed off yet.
 
 Not checked
 ===========

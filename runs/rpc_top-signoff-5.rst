@@ -61,8 +61,9 @@ preferred direction, where the deck allows 0.64 um, and their V7 cuts lose the M
 first DRC draw of the new grid fell on them: the regridded databases of Top drop 1 were judged on drop alone. Eight
 cuts a level, as the stacks elsewhere hold, keep the M6 landing at 0.6 um.
 
-The drop with eight cuts a level over the tiles and the M8 pair kept is Top drop 1, run rpc_top-drop-1c. The fix
-needs a new layout of the top and a whole sign-off, which were not run in this session. The rows
+With eight cuts a level over the tiles and the M8 pair kept, the top's drop on this layout is 1.79% on VDD and
+1.88% on VSS (Top drop 1, run rpc_top-drop-1c), within the 2.0%. The fix needs a new layout of the top and a whole
+sign-off, which were not run. The rows
 ``rpc_top:drc:rule/M6.W.2`` and ``rpc_top:drc:rule/V7.M7.EN.1`` in ``signoff/pending`` keep the misses.
 
 Not run

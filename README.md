@@ -82,7 +82,9 @@ Open:
 - Top DRC: 278 markers of M6.W.2 and 42 of V7.M7.EN.1 in the windows drawn, all at
   the stacks from the tiles' M5 straps to M8, which take 20 cuts a level. Their M6
   landing is taller than the deck allows. Eight cuts a level, as elsewhere, mend
-  it and need a new layout and sign-off of the top (Top sign-off 5).
+  it and keep the top's drop at 1.79% on VDD and 1.88% on VSS (run
+  rpc_top-drop-1c); the change needs a new layout and sign-off of the top (Top
+  sign-off 5).
 - Flat timing at SS: 22 hold slacks of the last tile's east chain differ from the
   views by up to 13.2 ps, on registers that the top's ties hold at constants.
   Three fixes were tried and failed (Flat timing 2, design review row E).
