@@ -36,8 +36,7 @@ What stands open
 What a release takes
 ====================
 
-From a clean checkout of the release commit, with the sign-off command installed and the shared limits beside
-the checkout:
+From a clean checkout of the release commit, with the sign-off command installed:
 
 .. code-block:: text
 
