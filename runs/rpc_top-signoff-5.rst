@@ -62,8 +62,13 @@ first DRC draw of the new grid fell on them: the regridded databases of Top drop
 cuts a level, as the stacks elsewhere hold, keep the M6 landing at 0.6 um.
 
 With eight cuts a level over the tiles and the M8 pair kept, the top's drop on this layout is 1.79% on VDD and
-1.88% on VSS (Top drop 1, run rpc_top-drop-1c), within the 2.0%. The fix needs a new layout of the top and a whole
-sign-off, which were not run. The rows
+1.88% on VSS (Top drop 1, run rpc_top-drop-1c), within the 2.0%. A layout with that grid, not committed (run
+rpc_top-route-5a), has no 20-cut stack left, but its DRC was not run, and sign-off's slack check alone missed setup
+by 2.9 ps on the port path from ``disp_stall``, which the ECO's own timing had at +10.2 ps. The same port path read
++5.0 ps in the layout and -1.1 ps in sign-off on rpc_top-route-4a. The port budgets count from the register nearest
+the mean clock arrival, and the ECO session times with both corners loaded, so it may count from another register
+than sign-off does; this was not examined. The fix therefore still needs a layout that meets timing in sign-off and
+a whole sign-off. The rows
 ``rpc_top:drc:rule/M6.W.2`` and ``rpc_top:drc:rule/V7.M7.EN.1`` in ``signoff/pending`` keep the misses.
 
 Not run

@@ -83,8 +83,10 @@ Open:
   the stacks from the tiles' M5 straps to M8, which take 20 cuts a level. Their M6
   landing is taller than the deck allows. Eight cuts a level, as elsewhere, mend
   it and keep the top's drop at 1.79% on VDD and 1.88% on VSS (run
-  rpc_top-drop-1c); the change needs a new layout and sign-off of the top (Top
-  sign-off 5).
+  rpc_top-drop-1c). A layout with that grid, not committed, missed setup by
+  2.9 ps in sign-off on the port path from `disp_stall`, which the layout's own
+  timing had at +10.2 ps (run rpc_top-route-5a), so the change still needs a
+  layout that meets timing and a whole sign-off (Top sign-off 5).
 - Flat timing at SS: 22 hold slacks of the last tile's east chain differ from the
   views by up to 13.2 ps, on registers that the top's ties hold at constants.
   Three fixes were tried and failed (Flat timing 2, design review row E).
