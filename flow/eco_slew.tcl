@@ -12,12 +12,22 @@ foreach lib $::env(ECO_LIBS) {
 foreach lib $::env(ECO_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Extract the routed wires before the constraints are read
+# The port budgets count from the register nearest the mean clock arrival, chosen once, when the constraints are
+# read. Chosen on unextracted wires, a port path that this stage read at +10.2 ps missed setup in sign-off by
+# 2.9 ps. Chosen after extraction, this stage's worst setup slack came within 2 ps of sign-off's.
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+write_spef $::env(ECO_SPEF)
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
 # Constrain the ports from the built tree's mean clock arrival, as after the tree
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 
 set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 
@@ -29,11 +39,13 @@ set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
 
-  # Extract the routed wires at the slow corner
-  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-  write_spef $::env(ECO_SPEF)
-  read_spef -corner slow $::env(ECO_SPEF)
-  read_spef -corner fast $::env(ECO_SPEF)
+  # Extract the routed wires again after a round's buffers
+  if {$round > 1} {
+    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    write_spef $::env(ECO_SPEF)
+    read_spef -corner slow $::env(ECO_SPEF)
+    read_spef -corner fast $::env(ECO_SPEF)
+  }
 
   # Find the nets of the pins within the margin
   set report_file [expr {$round == 1 ? $::env(ECO_REPORT) : "$::env(ECO_REPORT).$round"}]

@@ -61,3 +61,4 @@ rpc_tile-signoff-4,rpc_tile,signoff,638a2f8,10.9,0.0,5.0,0,0,1993,11948,make sig
 rpc_top-signoff-5,rpc_top,signoff,638a2f8,11.3,0.0,5.8,0,320,10182,60889,make signoff from a fresh clone; SIGNOFF FAIL on drc alone: M6.W.2 and V7.M7.EN.1 at the 20-cut stacks over the tiles; drop 1.52% VDD 1.78% VSS at 263.3 mW; routed ECO repaired setup from -4.7 ps
 rpc_top-drop-1c,rpc_top,ir,5695db6+,-,-,-,-,-,-,-,Top route 4 regridded with the M8 pair and eight cuts a level over the tiles; ir alone: VDD 1.79% VSS 1.88%
 rpc_top-route-5a,rpc_top,route,b543649+,10.2,0.0,5.5,5,-,85368,-,eight cuts a level over the tiles (uncommitted); ECO report +10.2 ps setup; sign-off slack alone: setup -2.9 ps at SS on disp_stall into u_frame.stall; DRC not run
+rpc_top-route-5b,rpc_top,route,b543649+,16.3,0.0,5.5,-,-,-,-,route-5a with the routed ECO extracting before it reads the constraints; ECO report +16.3 ps setup; sign-off slack alone: setup +14.6 ps at SS hold +5.5 ps at FF; DRC not run

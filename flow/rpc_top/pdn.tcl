@@ -54,6 +54,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 # Stack the M8 straps down to the tiles' M5 straps at every crossing
-# Over the tiles the stacks take the whole strap width, because the top routes few signals on M6 and M7 there.
+# The stacks stop at eight cuts a level, as in the core grid. Across the whole strap width their M6 landing is
+# 1.54 um tall, and the deck allows 0.64 um.
 define_pdn_grid -name tile -macro -cells $::env(TILE_MASTER) -voltage_domains CORE
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
