@@ -265,6 +265,61 @@ reset-x-broken:
 	  || { echo "FAIL the reset simulation fails, but not on an unknown out_valid"; exit 1; }
 	@echo "PASS the reset simulation fails on $(RESET_FAULT)"
 
+# Proof that the surviving stripe counter mutant of the receiver changes none of the receiver's outputs
+# The receiver runs twice, as written and with the mutant's patch, behind one frame control and one band, whose
+# other inputs are left free. k-induction must prove every output equal, which formal/README.rst explains.
+.PHONY: proof-stripe-mutant proof-stripe-mutant-broken
+
+PROOF_OUT = build/formal/stripe_mutant
+PROOF_FILES = rtl/rpc_pkg.sv rtl/rpc_clock_gate.sv rtl/rpc_sync.sv rtl/rpc_top_frame.sv rtl/rpc_top_band.sv \
+  rtl/rpc_top_source.sv formal/stripe_mutant.sv formal/clock_gate_cell.v formal/stripe_mutant.sby
+
+# Copy the sources into a folder and the receiver, patched and renamed, beside them: folder, patch
+define proof_sources
+	@rm -rf $(1) && mkdir -p $(1)/mutant/rtl
+	@cp $(PROOF_FILES) $(1)/
+	@cp rtl/rpc_top_source.sv $(1)/mutant/rtl/
+	@patch -s -p1 -d $(1)/mutant < $(2)
+	@sed 's/^module rpc_top_source$$/module rpc_top_source_mutant/' $(1)/mutant/rtl/rpc_top_source.sv \
+	  > $(1)/rpc_top_source_mutant.sv
+	@grep -q '^module rpc_top_source_mutant$$' $(1)/rpc_top_source_mutant.sv \
+	  || { echo "FAIL no receiver module to rename in $(2)"; exit 1; }
+endef
+
+# Run one task of the proof in that folder and print its status: folder, task
+define proof_run
+	@echo "proof task $(2) in $(1), log in $(1)/$(2).log"
+	@cd $(1) && sby -f -j 1 stripe_mutant.sby $(2) > $(2).log 2>&1; \
+	  echo "  status $$(cat stripe_mutant_$(2)/status 2>/dev/null || echo missing)"; \
+	  grep -E 'summary: (Elapsed clock|successful|counterexample|  failed assertion)' $(2).log | sed 's/^.*summary: /  /'
+endef
+
+proof-stripe-mutant:
+	$(call proof_sources,$(PROOF_OUT)/mutant,formal/stripe_mutant.patch)
+	$(call proof_run,$(PROOF_OUT)/mutant,prove)
+	@grep -q '^PASS' $(PROOF_OUT)/mutant/stripe_mutant_prove/status \
+	  && grep -q 'summary: successful proof by k-induction' $(PROOF_OUT)/mutant/prove.log \
+	  || { echo "FAIL the proof of the stripe counter mutant was not reached"; exit 1; }
+	@echo "PASS the stripe counter mutant changes no output of the receiver"
+
+# The same proof on a mutant that holds the bit at 1 instead, which must fail. A directed search then has to
+# find a trace in which an output of the receiver differs.
+proof-stripe-mutant-broken:
+	$(call proof_sources,$(PROOF_OUT)/broken,formal/stripe_mutant_broken.patch)
+	$(call proof_run,$(PROOF_OUT)/broken,prove)
+	@! grep -q '^PASS' $(PROOF_OUT)/broken/stripe_mutant_prove/status \
+	  || { echo "FAIL the proof passes on formal/stripe_mutant_broken.patch"; exit 1; }
+	$(call proof_run,$(PROOF_OUT)/broken,trace)
+	@grep -q '^FAIL' $(PROOF_OUT)/broken/stripe_mutant_trace/status \
+	  && test -s $(PROOF_OUT)/broken/stripe_mutant_trace/engine_0/trace.vcd \
+	  || { echo "FAIL no counterexample for formal/stripe_mutant_broken.patch"; exit 1; }
+	@line=$$(sed -n 's/.*failed assertion .* at stripe_mutant.sv:\([0-9]*\)\..* step \([0-9]*\).*/\1/p' \
+	  $(PROOF_OUT)/broken/trace.log | head -1); \
+	  [ -n "$$line" ] && sed -n "$${line}p" formal/stripe_mutant.sv | grep -q 'assert (.*\[0\] == .*\[1\]);' \
+	  || { echo "FAIL the counterexample does not end on an output of the receiver"; exit 1; }; \
+	  echo "  differs: $$(sed -n "$${line}p" formal/stripe_mutant.sv | sed 's/^ *//')"
+	@echo "PASS the proof fails on formal/stripe_mutant_broken.patch with a counterexample"
+
 # Line and branch coverage of the benches at both levels
 coverage:
 	$(SIGNOFF) run signoff/rpc_top.toml -j $(SIGNOFF_THREADS) --only coverage --out build/signoff-coverage
@@ -471,7 +526,7 @@ clock-top-broken: build/rpc_top/final.def build/rpc_tile/final.def
 SIGNOFF_CHECKS = signoff-tile signoff-top check-routed-tile check-routed-top check-database-broken clock-tile \
   clock-top clock-top-broken check-targets check-targets-faults flat-timing flat-timing-broken scan-shift \
   scan-shift-broken reset-x reset-x-broken equiv-tile equiv-top hold-buffers-top hold-buffers-broken handoff-collect \
-  picture-floorplan-top
+  picture-floorplan-top proof-stripe-mutant proof-stripe-mutant-broken
 
 signoff:
 	$(MAKE) --no-print-directory final-tile
@@ -502,9 +557,9 @@ ci-tile: place-tile check-tile early-tile final-tile check-routed-tile clock-til
 # The top placed on the routed tile's views, routed and checked
 ci-top: abstract-tile place-top check-top early-top final-top check-routed-top
 
-# Scan shift through the flat block, also on a broken chain, the flat block's clock tree, and the database check
-# on planted faults
-ci-checks: scan-shift scan-shift-broken clock-top check-database-broken
+# Scan shift through the flat block, also on a broken chain, the flat block's clock tree, the database check
+# on planted faults, and the proof of the surviving mutant with its failing case
+ci-checks: scan-shift scan-shift-broken clock-top check-database-broken proof-stripe-mutant proof-stripe-mutant-broken
 
 # The last netlist of each level against the RTL
 ci-equivalence: equiv-tile equiv-top
