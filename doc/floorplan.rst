@@ -269,12 +269,10 @@ the tiles' M5 straps.
      - 8.0
 
 Stacked vias join M8 to every M5 strap that it crosses, the tiles' supply pins
-included. Over the tiles the stacks take the whole strap width (20 cuts on V5 and V6,
-21 on V7), because the top routes few signals on M6 and M7 there. Their M6 landing is
-then 1.54 um tall, over the deck's 0.64 um, which Top sign-off 5 found; they are to go
-back to eight cuts a level. Elsewhere they hold
-eight cuts a level (four over the SRAMs), which keeps most of M6 and M7 under an M8
-strap free for signals. M6 is the only horizontal layer over the memory row, so the
+included. They hold eight cuts a level (four over the SRAMs), which keeps most of M6
+and M7 under an M8 strap free for signals. Stacks of the whole strap width (20 cuts on
+V5 and V6) over the tiles were tried for the drop, and their 1.54 um M6 landing broke
+the deck's 0.64 um limit (Top sign-off 5). M6 is the only horizontal layer over the memory row, so the
 SRAM straps are sparser there. The cut pitch is 0.078 um on V5 to V7 and 0.114 um on
 V8, as the ASAP7 deck needs. M8 and M9 get the extraction rules' resistance (8.4e-3
 and 8.9e-3) before the drop analysis of the flow (``flow/rpc_top/layer_rc.tcl``).

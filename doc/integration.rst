@@ -57,8 +57,8 @@ Supply
 the strip at a pitch of 8.0 um for each net. A horizontal M8 mesh of the same width
 and pitch lies below them, with the VSS and VDD strap of each pitch 1.0 um apart and
 one such pair centred on the tiles' mid-height. Stacked vias join M8 to the top's M5
-straps and to the tiles' M5 supply pins, over the tiles with the whole strap width
-(Top-level floorplan, section Power grid).
+straps and to the tiles' M5 supply pins, with eight cuts a level (Top-level
+floorplan, section Power grid).
 
 The drop figures assume that the chip's supply straps, 40 um apart for each net,
 cross every M9 strap of the block, with one feed point at each crossing. In
