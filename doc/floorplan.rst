@@ -303,16 +303,16 @@ sign-off, in the README (section Targets and results).
      - Layout and analysis
      - VDD
      - VSS
-   * - rpc_top-drop-1b
-     - the grid rebuilt on the routed top of Top route 3, drop analysis alone
-     - 1.52%
-     - 1.76%
-   * - rpc_top-route-4a
-     - the grid laid out by the flow in a layout before Top route 4, partial sign-off
-     - 1.52%
-     - 1.80%
-   * - rpc_tile-route-3
-     - the tile, partial sign-off
+   * - rpc_top-drop-1c
+     - the grid rebuilt on the routed top of Top route 4, drop analysis alone
+     - 1.79%
+     - 1.88%
+   * - rpc_top-signoff-7
+     - the grid laid out by the flow in Top route 5, whole sign-off
+     - 1.79%
+     - 1.88%
+   * - rpc_tile-signoff-5
+     - the tile, whole sign-off
      - 0.30%
      - 0.30%
 

@@ -6,8 +6,9 @@ Bridleway-RPC comes to the chip as one hard block, ``rpc_top``, which you place
 between the fetch unit to its south and the color pipeline to its north. The block
 holds 16 instances of the hardened lane ``rpc_tile`` in one row along its north
 edge, a depth SRAM below each tile, eight color banks under the middle lanes and
-the control logic at its west end. It is not signed off yet: the top's DRC finds
-markers at the via stacks over the tiles (see `Open items`_).
+the control logic at its west end. Both levels pass their sign-off, but the design
+is not signed off as a whole: at SS, flat timing and the tile views differ by more
+than 10 ps on 22 hold slacks (see `Open items`_).
 
 Each figure names the run that measured it or the document section that derives
 it. Figures marked (estimate) rest on the SRAMs' typical-only abstract views.
@@ -15,12 +16,12 @@ it. Figures marked (estimate) rest on the SRAMs' typical-only abstract views.
 Outline and pins
 ================
 
-The die is 743.904 x 212.49 um, 158,072 um2 at a ratio of 3.501 (rpc_top-route-4,
-rpc_top-signoff-5), and the tile is 27.864 x 111.51 um (rpc_tile-route-3). The 16
+The die is 743.904 x 212.49 um, 158,072 um2 at a ratio of 3.501 (rpc_top-route-5,
+rpc_top-signoff-7), and the tile is 27.864 x 111.51 um (rpc_tile-route-3). The 16
 tiles stand in orientation R0 along the north core edge with tile 0 at the west, at
 a pitch of 37.464 um and with their lower edge at y = 99.600 um, so the tile row is
 589.82 um long (Top-level floorplan, sections Sizes and Macro placement). The
-channels between tiles measure 9.576 to 9.624 um (rpc_top-route-4). Signals use M1
+channels between tiles measure 9.576 to 9.624 um (rpc_top-route-5). Signals use M1
 to M7 in the top and M1 to M5 in the tile, and M8 and M9 carry power.
 
 The top's signal pins are on M5 at a pitch of 0.288 um, except ``clk``, which
@@ -62,7 +63,7 @@ floorplan, section Power grid).
 
 The drop figures assume that the chip's supply straps, 40 um apart for each net,
 cross every M9 strap of the block, with one feed point at each crossing. In
-rpc_top-signoff-5 this gave 460 feed points on 92 VDD straps and 465 on 93 VSS
+rpc_top-signoff-7 this gave 460 feed points on 92 VDD straps and 465 on 93 VSS
 straps, in five rows from y = 21.341 um to y = 181.341 um. ``scripts/feed_points.py``
 writes them into the ``[power]`` table of the top's sign-off settings from the
 placed DEF, and takes another pitch as an option. No sparser feed has been analysed
@@ -75,13 +76,13 @@ specification, section Power grid and IR drop).
 ========================================  =====  =========================  ===============  ==================
 Level and power                           Share  VDD                        VSS              Run
 ========================================  =====  =========================  ===============  ==================
-``rpc_tile``, 5.16 mW                     0.5%   0.30% (2.1 mV)             0.30% (2.1 mV)   rpc_tile-signoff-4
-``rpc_top``, 263.3 mW (estimate)          2.0%   1.52% (10.7 mV)            1.78% (12.5 mV)  rpc_top-signoff-5
-Both levels added (estimate)              2.5%   1.82%                      2.08%            the two above
+``rpc_tile``, 5.16 mW                     0.5%   0.30% (2.1 mV)             0.30% (2.1 mV)   rpc_tile-signoff-5
+``rpc_top``, 262.4 mW (estimate)          2.0%   1.79% (12.5 mV)            1.88% (13.1 mV)  rpc_top-signoff-7
+Both levels added (estimate)              2.5%   2.10%                      2.18%            the two above
 ========================================  =====  =========================  ===============  ==================
 
 The block's 2.5% is counted from the feed points. The chip's grid must therefore
-hold the feed points at the nominal supply while the block draws 263.3 mW, which
+hold the feed points at the nominal supply while the block draws 262.4 mW, which
 is about 0.57 mW for each VDD feed point (estimate). The chip's drop up to the
 feed points is outside the block's budget.
 
@@ -97,31 +98,31 @@ latency and have no hold check (Timing Budgets, section Top ports).
 ===============================================  =================  =================  ==============
 Figure                                           SS                 FF                 Target at SS
 ===============================================  =================  =================  ==============
-``clk`` pin to the tile clock pins               312.2 to 329.8 ps  174.1 to 196.2 ps  410 ps at most
+``clk`` pin to the tile clock pins               293.4 to 319.9 ps  170.4 to 190.6 ps  410 ps at most
 Tile clock pin to tile flops (rpc_tile-route-3)  211.5 to 222.3 ps  116.5 to 125.6 ps  180 to 240 ps
 Skew inside a tile (rpc_tile-route-3)            10.8 ps            9.1 ps             60 ps at most
-``clk`` pin to the core flops                    523.6 to 571.5 ps  290.5 to 332.2 ps  650 ps at most
-Skew over the 62,882 core flops                  47.9 ps            41.6 ps            120 ps at most
-``cfg_clk`` pin to its 143 flops                 134.5 to 138.2 ps  69.6 to 71.1 ps
+``clk`` pin to the core flops                    504.8 to 576.5 ps  286.2 to 325.7 ps  650 ps at most
+Skew over the 62,882 core flops                  71.7 ps            39.5 ps            120 ps at most
+``cfg_clk`` pin to its 143 flops                 142.5 to 145.7 ps  73.6 to 75.5 ps
 ===============================================  =================  =================  ==============
 
 The rows without a run come from the flat clock check (``make clock-top``) on
-rpc_top-route-4, which also gives the latency at each tile clock pin in ps:
+rpc_top-route-5 in the whole run of rpc_top-signoff-7, which also gives the latency at each tile clock pin in ps:
 
 ====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
 Lane  SS     FF     Lane  SS     FF     Lane  SS     FF     Lane  SS     FF
 ====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
-0     314.0  175.0  4     329.8  196.2  8     324.8  179.1  12    313.2  179.7
-1     315.5  176.5  5     324.4  189.7  9     324.8  180.0  13    312.2  176.8
-2     312.9  174.1  6     322.9  188.3  10    324.6  179.8  14    312.3  176.9
-3     314.1  175.2  7     326.7  180.9  11    326.5  181.5  15    313.9  180.4
+0     295.0  170.4  4     301.7  171.1  8     295.6  170.7  12    311.1  181.2
+1     296.2  171.5  5     301.5  171.0  9     295.3  170.5  13    310.0  176.3
+2     297.5  172.7  6     319.9  190.6  10    307.7  178.2  14    302.8  177.8
+3     293.4  170.9  7     319.6  190.3  11    309.7  180.0  15    302.9  177.9
 ====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
 
 Each tile Liberty view carries the tile's latency from ``clk`` to its flops
 (216.4 ps on the mean at SS on rpc_tile-route-3), so timing the top's netlist on
 the tile views balances the tile flops with the top's registers. The port budgets
-count from the register nearest the mean arrival at the top's registers, 546.5 ps
-at SS for ``clk`` in the flat clock check on rpc_top-route-4. Clock the chip's registers at the far end of each port at
+count from the register nearest the mean arrival at the top's registers, 529.0 ps
+at SS for ``clk`` in the flat clock check on rpc_top-route-5. Clock the chip's registers at the far end of each port at
 about that time, or take the difference out of the chip's share of the budget.
 
 Resets
@@ -186,7 +187,8 @@ The block has 35 chains, which shift at 100 MHz on both clocks with ``scan_en``
 high, each within one clock domain. The reset synchronizers, the stretchers and
 the two stages of each handshake synchronizer stay plain flops, and the clock
 gates' test enable is tied to ``scan_en`` (Top-level floorplan, section Scan). The
-scan shift simulation on rpc_top-route-4 gives these chains:
+scan shift simulation on rpc_top-route-5 (``make scan-shift`` in the whole run of rpc_top-signoff-7) gives
+these chains:
 
 =================================  ===========  ===========  ========
 ``scan_in`` and ``scan_out`` bits  Flops        Clock        Output
@@ -200,7 +202,7 @@ scan shift simulation on rpc_top-route-4 gives these chains:
 A chain inverts when it holds an odd number of inversions, because the scan flops
 shift through their inverted output. The scan pins are on the south edge,
 ``scan_en`` first and then ``scan_in[k]`` beside ``scan_out[k]``. In ``shift``,
-rpc_top-signoff-5 measured 505.8 ps of setup slack at SS and 5.8 ps of hold slack
+rpc_top-signoff-7 measured 503.3 ps of setup slack at SS and 5.5 ps of hold slack
 at FF. Only ``func`` and ``shift`` are constrained, so a capture cycle at the shift
 clock is not timed as a mode of its own.
 
@@ -209,7 +211,7 @@ Hand-off views
 
 ``make handoff`` builds these views into ``build/handoff/`` with a manifest of the
 files. The specification times setup at SS (0.63 V, 100 C) and hold at FF, sign-off
-checks both at SS, TT and FF (rpc_top-signoff-5), and power and drop are taken at
+checks both at SS, TT and FF (rpc_top-signoff-7), and power and drop are taken at
 TT with the workload's activity (rpc_tile-signoff-1).
 
 ==============  =================================  =============================================
@@ -243,25 +245,25 @@ macros. Each is an estimate.
   (Bridleway-RPC specification, section Search step, and Timing Budgets, section
   Tile ports).
 * The SRAM inputs need 50 ps of hold at each corner (Timing Budgets, section
-  Hold). Hold at FF passes by 5.8 ps over the whole top in rpc_top-signoff-5.
-* The depth copies lead their tile's flops by 20.6 ps on the mean at SS (7.9 to
-  34.8 ps) and 14.8 ps at FF, in the flat clock check on rpc_top-route-4.
-* The top's 263.3 mW include the SRAMs' Liberty power and the specification's
+  Hold). Hold at FF passes by 5.5 ps over the whole top in rpc_top-signoff-7.
+* The depth copies lead their tile's flops by 30.3 ps on the mean at SS (8.9 to
+  48.9 ps) and 17.9 ps at FF, in the flat clock check on rpc_top-route-5.
+* The top's 262.4 mW include the SRAMs' Liberty power and the specification's
   allowance of 3 mW for each depth copy and 1.5 mW for each color bank. The top's
   drop, its sum with the tile's and the power at each feed point rest on it
-  (rpc_top-signoff-5).
+  (rpc_top-signoff-7).
 
 Open items
 ==========
 
-The tile's whole sign-off, rpc_tile-signoff-4, ended SIGNOFF PASS. The top's,
-rpc_top-signoff-5, passed every check but DRC, which found 320 markers of two rules
-in the 330 of 1,650 windows that it draws, all at the via stacks from the tiles' M5
-straps to M8: those stacks take 20 cuts a level, and their M6 landing is taller than
-the deck allows. Eight cuts a level mend it, which needs a new layout of the top.
-Further draws of the top's DRC were not run on this layout.
+The whole run of commit f45fc4c gave SIGNOFF PASS for the tile (rpc_tile-signoff-5)
+and for the top (rpc_top-signoff-7). The top's DRC found no marker in the 330 of
+1,650 windows that its run draws, nor in the further draws recorded in Top sign-off
+7; the rest of the die has not been checked.
 
 Timing on the tile views agrees with flat timing within 10 ps in shift mode at every
 corner and in functional mode at TT and FF. At SS, 22 hold slacks of the last tile's
 east chain differ by up to 13.2 ps, on paths from registers that the top's ties hold
-at constants, with over 170 ps of slack (Flat timing 2).
+at constants, with over 170 ps of slack (Flat timing 2, rpc_top-signoff-7). Three
+fixes were tried and failed, so the item stays open and the design is not signed off
+as a whole.

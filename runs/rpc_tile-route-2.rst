@@ -1,6 +1,6 @@
-=================================================================
+==================================================================
 Tile route 2: the outline at 68% routed, clock root and scan gates
-=================================================================
+==================================================================
 
 The whole sign-off of Tile route 1 put the routed tile at 74.7%, against the planned 68%. The outline had been
 sized at 68% after the scan swap, and the clock tree, 857 hold cells and resizing took the rest. The outline is

@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Top route 5: eight cuts over the tiles, ECO budgets
-==================================================
+===================================================
 
 Top route 5 is the top laid out on Tile route 3 with the stacks over the tiles cut back to eight cuts a level,
 which Top sign-off 5 called for. Its runs are rpc_top-route-5a and 5b in ``runs/runs.csv``. The layout of 5b is

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Top sign-off 2: slew over by 1.2 ps, stopped for a fix
-=====================================================
+======================================================
 
 The whole sign-off of Top route 2 was started with ``make signoff-top SIGNOFF_FLAGS=--record`` on ten threads,
 with the tile's passing run of Tile sign-off 3 as its level below. It was stopped after 18 minutes, when the

@@ -63,3 +63,5 @@ rpc_top-drop-1c,rpc_top,ir,5695db6+,-,-,-,-,-,-,-,Top route 4 regridded with the
 rpc_top-route-5a,rpc_top,route,b543649+,10.2,0.0,5.5,5,-,85368,-,eight cuts a level over the tiles (uncommitted); ECO report +10.2 ps setup; sign-off slack alone: setup -2.9 ps at SS on disp_stall into u_frame.stall; DRC not run
 rpc_top-route-5b,rpc_top,route,b543649+,16.3,0.0,5.5,-,-,-,-,route-5a with the routed ECO extracting before it reads the constraints; ECO report +16.3 ps setup; sign-off slack alone: setup +14.6 ps at SS hold +5.5 ps at FF; DRC not run
 rpc_top-signoff-6,rpc_top,signoff,1d8146f,14.6,0.0,5.5,0,0,9965,-,make signoff from a fresh clone; SIGNOFF FAIL on drc alone: the pending rows M6.W.2 and V7.M7.EN.1 had nothing under them; drop 1.79% VDD 1.88% VSS at 262.4 mW; flat timing failed at SS as Flat timing 2
+rpc_tile-signoff-5,rpc_tile,signoff,f45fc4c,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; drop 0.30% VDD and VSS at 5.16 mW; DRC --seed 2 alone also passes on the same 36 windows
+rpc_top-signoff-7,rpc_top,signoff,f45fc4c,14.6,0.0,5.5,0,0,9965,58832,make signoff from a fresh clone; SIGNOFF PASS; drop 1.79% VDD 1.88% VSS at 262.4 mW; 11297 hold buffers; make signoff failed on flat timing at SS alone
