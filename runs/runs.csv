@@ -65,3 +65,6 @@ rpc_top-route-5b,rpc_top,route,b543649+,16.3,0.0,5.5,-,-,-,-,route-5a with the r
 rpc_top-signoff-6,rpc_top,signoff,1d8146f,14.6,0.0,5.5,0,0,9965,-,make signoff from a fresh clone; SIGNOFF FAIL on drc alone: the pending rows M6.W.2 and V7.M7.EN.1 had nothing under them; drop 1.79% VDD 1.88% VSS at 262.4 mW; flat timing failed at SS as Flat timing 2
 rpc_tile-signoff-5,rpc_tile,signoff,f45fc4c,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; drop 0.30% VDD and VSS at 5.16 mW; DRC --seed 2 alone also passes on the same 36 windows
 rpc_top-signoff-7,rpc_top,signoff,f45fc4c,14.6,0.0,5.5,0,0,9965,58832,make signoff from a fresh clone; SIGNOFF PASS; drop 1.79% VDD 1.88% VSS at 262.4 mW; 11297 hold buffers; make signoff failed on flat timing at SS alone
+rpc_top-drc-seed2,rpc_top,drc,1d8146f,-,-,-,-,0,-,-,DRC alone with --seed 2 on the layout of rpc_top-route-5b; pass in 7645 s; 330 windows with 143 outside the default draw
+rpc_top-drc-seed3,rpc_top,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 3 in the CI clone; pass in 8621 s; 330 windows with 144 outside the default draw; 474 of 1650 with the default draw
+rpc_tile-drc-seed2,rpc_tile,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 2 in the CI clone; pass in 1734 s on all 36 windows
