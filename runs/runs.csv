@@ -68,3 +68,5 @@ rpc_top-signoff-7,rpc_top,signoff,f45fc4c,14.6,0.0,5.5,0,0,9965,58832,make signo
 rpc_top-drc-seed2,rpc_top,drc,1d8146f,-,-,-,-,0,-,-,DRC alone with --seed 2 on the layout of rpc_top-route-5b; pass in 7645 s; 330 windows with 143 outside the default draw
 rpc_top-drc-seed3,rpc_top,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 3 in the CI clone; pass in 8621 s; 330 windows with 144 outside the default draw; 474 of 1650 with the default draw
 rpc_tile-drc-seed2,rpc_tile,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 2 in the CI clone; pass in 1734 s on all 36 windows
+rpc_tile-release-1,rpc_tile,release,f45fc4c,10.9,0.0,5.0,0,0,1993,11948,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 28 checks; record of 17 figures compared
+rpc_top-release-1,rpc_top,release,f45fc4c,14.6,0.0,5.5,0,0,9965,58832,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 31 checks; record of 19 figures compared; DRC on the default 330 windows

@@ -11,101 +11,109 @@ crossbar, the reorder buffer, the output stream and the register port.
 
 ![Floorplan of the routed top](runs/rpc_top-floorplan.png)
 
-The picture shows the routed top of Top route 4 at commit 638a2f8, drawn by
-`make picture-floorplan-top` (`scripts/floorplan_picture.py`) with the signal
-routing hidden: the tile row along the north edge, the depth copies and the
-stacked pairs of color banks along the south edge, and the top's own cells, with
-the control logic at the west end and the top-logic channel between the rows.
-`runs/rpc_top-route.png` and `runs/rpc_tile-route.png` show the routed layouts of
-Top route 4 and Tile route 3.
+The picture shows the routed top of Top route 5, as built by the whole run of
+commit f45fc4c, drawn by `make picture-floorplan-top`
+(`scripts/floorplan_picture.py`) with the signal routing hidden: the tile row
+along the north edge, the depth copies and the stacked pairs of color banks along
+the south edge, and the top's own cells, with the control logic at the west end
+and the top-logic channel between the rows. `runs/rpc_top-route.png` and
+`runs/rpc_tile-route.png` show the routed layouts of Top route 5 and Tile route 3.
 
 ## Targets and results
 
-Every figure below comes from the whole run of commit 638a2f8: `make signoff` in a
-fresh clone with an empty build folder (Tile sign-off 4, Top sign-off 5, and the
+Every figure below comes from the whole run of commit f45fc4c: `make signoff` in a
+fresh clone with an empty build folder (Tile sign-off 5, Top sign-off 7, and the
 project's checks of that run), unless another run is named. `runs/runs.csv` lists
 every run and `runs/signoff.csv` holds the recorded sign-off figures. Figures that
 rest on the abstract SRAM views (delays, hold, power) are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, every check | rpc_tile-signoff-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on DRC alone, at the via stacks over the tiles (listed); the 29 other checks pass | rpc_top-signoff-5 |
-| Throughput over the workload window | at least 1.0 pixel-layer a cycle at 16 lanes | 1.036 | rpc_top-signoff-5 |
-| Testbench runs on the RTL | every run passes | 15 of 15 at the top in Verilator, 11 of 11 in four states | rpc_top-signoff-5, `make bench-four-state` in the clean-clone CI run of 638a2f8 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, every check | rpc_tile-signoff-5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, every check | rpc_top-signoff-7 |
+| Throughput over the workload window | at least 1.0 pixel-layer a cycle at 16 lanes | 1.036 | rpc_top-signoff-7 |
+| Testbench runs on the RTL | every run passes | 15 of 15 at the top in Verilator, 11 of 11 in four states | rpc_top-signoff-7, `make bench-four-state` in the clean-clone CI run of f45fc4c |
 | Four-state reset simulation | no control output unknown after reset | passes, and fails on a planted unreset `out_valid` | `make reset-x`, `make reset-x-broken` |
-| Mutants | 26 of 30 and 14 of 20 caught | tile 30 of 30; top 29 of 30 (one survivor in `u_source.stripe_q`); control 20 of 20 at both | rpc_tile-signoff-4, rpc_top-signoff-5 |
-| Tile routed slack | not negative | setup +10.9 ps at SS, hold +5.0 ps at FF | rpc_tile-signoff-4 |
-| Top routed slack | not negative | setup +11.3 ps at SS, hold +5.8 ps at FF, in both modes | rpc_top-signoff-5 |
+| Mutants | 26 of 30 and 14 of 20 caught | tile 30 of 30; top 29 of 30, and the survivor in `u_source.stripe_q` is proved to change no output (`make proof-stripe-mutant`, `formal/README.rst`); control 20 of 20 at both | rpc_tile-signoff-5, rpc_top-signoff-7 |
+| Tile routed slack | not negative | setup +10.9 ps at SS, hold +5.0 ps at FF | rpc_tile-signoff-5 |
+| Top routed slack | not negative | setup +14.6 ps at SS, hold +5.5 ps at FF, in both modes | rpc_top-signoff-7 |
 | Tile clock latency and skew at SS | 180 to 240 ps, 60 ps | 211.5 to 222.3 ps, 10.8 ps (9.1 ps at FF) | `make clock-tile` |
-| Clock of the flat block at SS | insertion at most 650 ps, skew at most 120 ps, tile pins by 410 ps | 571.5 ps, 47.9 ps (41.6 ps at FF), 329.8 ps | `make clock-top` |
-| Static drop, tile | 0.5% | 0.30% on VDD and VSS at 5.16 mW | rpc_tile-signoff-4 |
-| Static drop, top | 2.0% | 1.52% on VDD, 1.78% on VSS, at 263.3 mW (estimate) | rpc_top-signoff-5 |
-| Static drop, both levels | 2.5% | 1.82% on VDD, 2.08% on VSS (estimate) | both above, `make check-targets` |
+| Clock of the flat block at SS | insertion at most 650 ps, skew at most 120 ps, tile pins by 410 ps | 576.5 ps, 71.7 ps (39.5 ps at FF), 319.9 ps | `make clock-top` |
+| Static drop, tile | 0.5% | 0.30% on VDD and VSS at 5.16 mW | rpc_tile-signoff-5 |
+| Static drop, top | 2.0% | 1.79% on VDD, 1.88% on VSS, at 262.4 mW (estimate) | rpc_top-signoff-7 |
+| Static drop, both levels | 2.5% | 2.10% on VDD, 2.18% on VSS (estimate) | both above, `make check-targets` |
 | Tile utilization and shape | 68%, 1:4 | 68.4%, 27.864 x 111.51 um (1:4.0) | `make check-targets` |
-| Die area goals | tile 3,150 um2, top 158,100 um2 | 3,107.1 um2 and 158,072 um2 | rpc_tile-signoff-4, rpc_top-signoff-5 |
+| Die area goals | tile 3,150 um2, top 158,100 um2 | 3,107.1 um2 and 158,072 um2 | rpc_tile-signoff-5, rpc_top-signoff-7 |
 | Strip ratio and tile channels | 3.5:1, at most 10 um | 743.904 x 212.49 um (3.501), 9.576 to 9.624 um | `make check-targets` |
-| SLVT share | at most 25% at each level | tile 11.2%, top 4.8% | `make check-targets` |
-| Flat timing against the tile views | within 10 ps on every tile pin at every corner | shift mode within 5.6 ps at SS, TT and FF; functional within 9.3 ps at TT and FF; 22 hold slacks of the last tile's east chain over at SS, up to 13.2 ps (listed) | `make flat-timing`, Flat timing 2 |
+| SLVT share | at most 25% at each level | tile 11.2%, top 6.4% | `make check-targets` |
+| Flat timing against the tile views | within 10 ps on every tile pin at every corner | shift mode within 5.6 ps at SS, TT and FF; functional within 9.3 ps at TT and 8.4 ps at FF; 22 hold slacks of the last tile's east chain over at SS, up to 13.2 ps (listed) | `make flat-timing`, Flat timing 2 |
 | Scan shift through every chain | every chain | 35 of 35 chains; a cut chain fails | `make scan-shift`, `make scan-shift-broken` |
 | Equivalence with the RTL | proved | routed tile and routed top equivalent | `make equiv-tile`, `make equiv-top` |
-| Hold buffers at the top | by cause, the layout's own mended | 12,971 buffers and 1,077 um2, from 18,740 and 1,551 um2 on Top route 3; 595 on scan hops, from 10,069 | `make hold-buffers-top`, Top hold 1 |
-| DRC | no marker | tile: no marker in its 36 windows, the whole die; top: 320 markers of M6.W.2 and V7.M7.EN.1 in the 330 of 1,650 windows drawn (listed) | rpc_tile-signoff-4, rpc_top-signoff-5 |
+| Hold buffers at the top | by cause, the layout's own mended | 11,297 buffers and 939.0 um2: 6,327 on SRAM inputs, 716 on scan hops, 661 on top ports, 3,593 others; 18,740 on Top route 3 before the mends | `make hold-buffers-top`, Top hold 1 |
+| DRC | no marker | tile: no marker in its 36 windows, the whole die, in two draws; top: no marker in the 330 of 1,650 windows of each of three draws (the default, `--seed 2` and `--seed 3`), at most 617 windows together, 474 of them named | rpc_tile-signoff-5, rpc_top-signoff-7 |
 
 ## What is closed and what is open
 
-The design is not signed off. The whole run of commit 638a2f8 (`make signoff` in
-a fresh clone with an empty build folder) gave SIGNOFF PASS for the tile and
-SIGNOFF FAIL for the top, and every project check passed except flat timing at SS.
+The design is not signed off as a whole. The whole run of commit f45fc4c
+(`make signoff` in a fresh clone with an empty build folder) gave SIGNOFF PASS for
+the tile and SIGNOFF PASS for the top, and every project check passed except flat
+timing at SS, on which `make signoff` fails.
 
 Closed in that run:
 
-- The top's static drop: 1.52% on VDD and 1.78% on VSS, against 2.0%, and 1.82%
-  and 2.08% with the tile's, against 2.5%. The sign-off's analysis feeds each
-  tile's current in at the middle of its M5 straps, where the VDD current had
-  4 um of M5 to the nearest stack; a VSS and VDD M8 pair now straddles that height
-  (Top drop 1). The tile's own drop fell to 0.30% with its strap pairs centred.
-- The top's slack after the routed ECO, which now repairs setup at SS and hold at
-  FF on the extracted wires: +11.3 ps and +5.8 ps.
-- Flat timing in shift mode at SS, TT and FF, and in functional mode at TT and FF.
-  The tile's lane register takes a false path with an assertion and a planted
-  fault, and the flat run reads the constraints as the views session resolved them
-  (Flat timing 2).
-- The hold buffers, sorted by cause; the scan chains are stitched gate by gate, so
-  the hops that needed 10,069 buffers need 595 (Top hold 1).
-- The hand-off views (`make handoff`) and the integration notes
-  (`doc/integration.rst`), the layout pictures, and the routed, clock, target,
-  scan shift, reset, equivalence and census checks with their failing cases.
+- The top's DRC. The stacks from the tiles' M5 straps to M8 hold eight cuts a level
+  again, as elsewhere, with the M8 pair on the tiles' mid-height kept; the deck
+  finds no marker, and the top's drop is 1.79% on VDD and 1.88% on VSS, 2.10% and
+  2.18% with the tile's (Top route 5, Top sign-off 7).
+- The top's slack after the routed ECO, which now extracts the routed wires before
+  it reads the constraints, so that the port budgets count from the same register
+  as in sign-off: +14.6 ps at SS and +5.5 ps at FF (Top route 5).
+- The top's mutant survivor: a k-induction proof shows that it changes no output of
+  the receiver, and the proof fails when the bit is held at the other value
+  (`formal/README.rst`).
+- The release runs with `--release` at both levels, in the same clone after the
+  whole run: SIGNOFF PASS at each (`runs/release-1.0.rst`).
+- Flat timing in shift mode at SS, TT and FF, and in functional mode at TT and FF
+  (Flat timing 2); the hold buffers by cause (Top hold 1); the hand-off views
+  (`make handoff`) and the integration notes (`doc/integration.rst`), the layout
+  pictures, and the routed, clock, target, scan shift, reset, equivalence and
+  census checks with their failing cases.
 
 Open:
 
-- Top DRC: 278 markers of M6.W.2 and 42 of V7.M7.EN.1 in the windows drawn, all at
-  the stacks from the tiles' M5 straps to M8, which take 20 cuts a level. Their M6
-  landing is taller than the deck allows. Eight cuts a level, as elsewhere, mend
-  it and keep the top's drop at 1.79% on VDD and 1.88% on VSS (run
-  rpc_top-drop-1c). A layout with that grid, not committed, missed setup by
-  2.9 ps in sign-off on the port path from `disp_stall`, which the layout's own
-  timing had at +10.2 ps (run rpc_top-route-5a), so the change still needs a
-  layout that meets timing and a whole sign-off (Top sign-off 5).
 - Flat timing at SS: 22 hold slacks of the last tile's east chain differ from the
   views by up to 13.2 ps, on registers that the top's ties hold at constants.
-  Three fixes were tried and failed (Flat timing 2, design review row E).
-- Two further draws of the top's DRC (`--seed`) were not run on the final layout,
-  and the release runs with `--release` were not made. The tile's DRC covers its
-  whole die in every run.
-- The top's mutant survivor in `u_source.stripe_q` has no test that catches it.
-
-Every miss stands in `signoff/pending` with its figure, its cause and the attempts
-made.
+  Three fixes were tried and failed (Flat timing 2, design review row E). It is the
+  one row in `signoff/pending`, with its figure, its cause and the attempts made.
+- The top's DRC has been run on at most 617 of its 1,650 windows in three draws,
+  with no marker; the rest of the die is unchecked (Top sign-off 7).
 
 ## Release 1.0
 
-Release 1.0 is not made: its candidate, commit 638a2f8, is not signed off at the
-top. `runs/release-1.0.rst` records what the release needs and what stands open.
-A release is rebuilt from a clean checkout of its commit with `make signoff
-SIGNOFF_FLAGS=--record`, then `signoff run signoff/rpc_tile.toml --release --out
-build/release-tile` and `signoff run signoff/rpc_top.toml --release --out
-build/release-top`; `make handoff` then collects its views.
+The release commit is f45fc4c. In a fresh clone with an empty build folder, its
+whole run gave SIGNOFF PASS at both levels, and the release runs after it,
+`signoff run signoff/rpc_tile.toml --release` and `signoff run
+signoff/rpc_top.toml --release`, gave SIGNOFF PASS at both levels too (28 and 31
+checks passed, each with its record comparison). Release 1.0 is not signed off as a
+whole: the project's flat timing comparison fails at SS on 22 hold slacks, and the
+top's DRC has been run on part of the die (section What is closed and what is
+open). `runs/release-1.0.rst` holds the verdict lines and the figures.
+
+To rebuild the release from a clean checkout of its commit, with the tools below
+installed and `FLOW_HOME` naming the flow scripts (pass it explicitly under
+`env -i`):
+
+```
+make signoff SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record
+signoff run signoff/rpc_tile.toml --release -j 8 --out build/release-tile
+signoff run signoff/rpc_top.toml --release -j 11 --out build/release-top
+make handoff
+```
+
+The release runs compare their figures with the record that the first command
+writes. `make handoff` collects the views that integration receives into
+`build/handoff/`; the tile views there are the ones that the top's sign-off and flat
+timing of the whole run read.
 
 ## RTL freeze
 
@@ -123,24 +131,27 @@ levels at full size through detailed routing and the routed ECO with the
 project's floorplan, scan, routing and clock checks, the early sign-off on each
 placed level, the scan shift through every chain of the flat block and on a broken
 chain, the flat block's clock check, the database check's planted faults, and
-equivalence of each level's routed netlist with the RTL. `.ci/run` installs what
-it needs and calls it. A clean clone of commit 638a2f8 with an empty HOME passed
-`.ci/run` in 44 minutes.
+equivalence of each level's routed netlist with the RTL, and the proof that the
+top's surviving mutant changes no output, with its failing case. `.ci/run` installs
+what it needs and calls it. A clean clone of commit f45fc4c with an empty HOME
+passed `.ci/run` in 50 minutes, beside a whole sign-off run.
 
 `make signoff` rebuilds both levels to GDS where their inputs changed, with the
 tile's routed views, the top's LEF and the pin order files, then runs the whole
 sign-off of the tile and of the top and every check of the project: the routed
 checks, both clock checks, the floorplan targets, flat timing in both modes, the
 scan shift and the reset simulation, each with its failing case, equivalence, the
-hold buffer census, the hand-off collection and the floorplan picture. Add
-`SIGNOFF_FLAGS=--record` to write the figures into `runs/signoff.csv`. The whole
-run of commit 638a2f8 took 99 minutes on twelve threads. `make handoff` builds
+hold buffer census, the hand-off collection, the floorplan picture and the
+mutant proof with its failing case. Add `SIGNOFF_FLAGS=--record` to write the
+figures into `runs/signoff.csv`. The whole run of commit f45fc4c took 118 minutes
+on twelve threads. `make handoff` builds
 both levels and collects every view that integration receives into
 `build/handoff/`; `doc/integration.rst` describes them.
 
 The project needs the installed `signoff` command, which is its sign-off, the
 OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD,
-KLayout, Verilator, and the synthesis, layout, simulation and equivalence tools
+KLayout, Verilator, SymbiYosys with Yosys and Yices for the mutant proof, and the
+synthesis, layout, simulation and equivalence tools
 that `tools/README.rst` names with their versions and steps. Every call of those
 tools is in `tools/`.
 
@@ -150,6 +161,7 @@ tools is in `tools/`.
 | `tb/` | the top testbench, the reset and scan shift benches, and the SRAM models |
 | `model/`, `tests/cases/` | the bit-exact reference model and the cases it writes |
 | `tests/faults/` | planted faults that the testbench and the reset bench must catch |
+| `formal/` | the proof that the top's surviving mutant changes no output, and its failing case |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, placement, clock, routing and ECO settings of each level |
 | `scripts/` | the project's own checks and generators |
