@@ -77,7 +77,7 @@ What stands open
      - 22 hold slacks of the last tile's east chain differ from the views by up to 13.2 ps; three fixes tried
      - Flat timing 2, Top sign-off 7
    * - The top's DRC beyond the drawn windows
-     - at most 617 of 1,650 windows checked, in three draws, with no marker
+     - 573 of 1,650 windows checked, in three draws, with no marker
      - Top sign-off 7
 
 Flat timing is the project's own check, and its row in ``signoff/pending`` is the project's, so neither

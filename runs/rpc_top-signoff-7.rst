@@ -139,22 +139,22 @@ given number of windows (seen with ``--total 1000``).
      - pass, 0 markers outside the stock rules
      - 330
    * - ``--seed 2``
-     - ``signoff run signoff/rpc_top.toml --only drc --seed 2 -j 5`` on the layout of run rpc_top-route-5b,
-       7,645 s
-     - pass
+     - ``signoff run signoff/rpc_top.toml --only drc --seed 2 -j 14`` in this run's folder after the release
+       runs, 2,990 s
+     - pass, 0 markers outside the stock rules
      - 330, 143 not in the default draw
    * - ``--seed 3``
      - ``signoff run signoff/rpc_top.toml --only drc --seed 3 -j 4`` in the clean-clone CI run's folder of commit
        f45fc4c, 8,621 s
      - pass, 0 markers outside the stock rules
-     - 330, 144 not in the default draw
+     - 330, 100 in neither draw before it
 
-The default draw and seed 3 together checked 474 of the 1,650 windows (28.7%). The CI run built the same layout
-as this run: its final DEF files are byte for byte the same, and ``strmcmp`` finds no difference between the GDS
-files of either level. The seed 2 run judged the layout of run rpc_top-route-5b, whose final DEF files the whole
-runs of commits 1d8146f and b513d89 rebuilt byte for byte; no input of the flow changed from b513d89 to f45fc4c.
-Its window files were lost with the machine it ran on, so its windows are counted against the default draw
-alone: with its 143, the three draws checked at most 617 windows (37.4%). The rest of the die is unchecked.
+The three draws together checked 573 of the 1,650 windows (34.7%); the rest of the die is unchecked. Seed 3
+ran in the folder of the clean-clone CI run of the same commit, which built the same layout as this run: its
+final DEF files are byte for byte the same, and ``strmcmp`` finds no difference between the GDS files of either
+level. A draw with seed 2 had also passed in 7,645 s on the layout of run rpc_top-route-5b, whose final DEF files
+the whole runs of commits 1d8146f and b513d89 rebuilt byte for byte; it drew as many windows outside the default
+draw, 143.
 
 Open
 ====

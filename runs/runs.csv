@@ -70,3 +70,4 @@ rpc_top-drc-seed3,rpc_top,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 3 in t
 rpc_tile-drc-seed2,rpc_tile,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 2 in the CI clone; pass in 1734 s on all 36 windows
 rpc_tile-release-1,rpc_tile,release,f45fc4c,10.9,0.0,5.0,0,0,1993,11948,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 28 checks; record of 17 figures compared
 rpc_top-release-1,rpc_top,release,f45fc4c,14.6,0.0,5.5,0,0,9965,58832,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 31 checks; record of 19 figures compared; DRC on the default 330 windows
+rpc_top-drc-seed2b,rpc_top,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 2 in the whole run's clone after the release runs; pass in 2990 s; 330 windows with 143 outside the default draw; 573 of 1650 with the default draw and seed 3

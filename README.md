@@ -50,7 +50,7 @@ rest on the abstract SRAM views (delays, hold, power) are estimates.
 | Scan shift through every chain | every chain | 35 of 35 chains; a cut chain fails | `make scan-shift`, `make scan-shift-broken` |
 | Equivalence with the RTL | proved | routed tile and routed top equivalent | `make equiv-tile`, `make equiv-top` |
 | Hold buffers at the top | by cause, the layout's own mended | 11,297 buffers and 939.0 um2: 6,327 on SRAM inputs, 716 on scan hops, 661 on top ports, 3,593 others; 18,740 on Top route 3 before the mends | `make hold-buffers-top`, Top hold 1 |
-| DRC | no marker | tile: no marker in its 36 windows, the whole die, in two draws; top: no marker in the 330 of 1,650 windows of each of three draws (the default, `--seed 2` and `--seed 3`), at most 617 windows together, 474 of them named | rpc_tile-signoff-5, rpc_top-signoff-7 |
+| DRC | no marker | tile: no marker in its 36 windows, the whole die, in two draws; top: no marker in the 330 of 1,650 windows of each of three draws (the default, `--seed 2` and `--seed 3`), 573 windows together (34.7%) | rpc_tile-signoff-5, rpc_top-signoff-7 |
 
 ## What is closed and what is open
 
@@ -85,7 +85,7 @@ Open:
   views by up to 13.2 ps, on registers that the top's ties hold at constants.
   Three fixes were tried and failed (Flat timing 2, design review row E). It is the
   one row in `signoff/pending`, with its figure, its cause and the attempts made.
-- The top's DRC has been run on at most 617 of its 1,650 windows in three draws,
+- The top's DRC has been run on 573 of its 1,650 windows in three draws,
   with no marker; the rest of the die is unchecked (Top sign-off 7).
 
 ## Release 1.0
