@@ -49,7 +49,7 @@ define hierarchy_timing
 	@echo "$(2) timing at $(3) with $(1): log in $(7)"
 	@TIMING_ANALYSIS='$(2)' TIMING_CORNER='$(3)' TIMING_LIBS='$(call corner_libs,$(3)) $(SRAM_LIBS)' \
 	  TIMING_TOP_NETLIST='$(word 1,$(4))' TIMING_TOP_SPEF='$(word 2,$(4))' TIMING_TILE='$(word 1,$(5))' \
-	  TIMING_TILE_SPEF='$(word 2,$(5))' TIMING_SDC='$(6)' $(8) \
+	  TIMING_TILE_SPEF='$(word 2,$(5))' TIMING_SDC='$(6)' TIMING_HOOKS='$(TIMING_HOOKS)' $(8) \
 	  $(LAYPNR) -exit -no_init -threads $(HIERARCHY_THREADS) $(1) > $(7) 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|clock at|(flat|views) timing at .*: [0-9])' $(7); \
 	  [ $$status -eq 0 ] || { echo "$(2) timing at $(3) failed with status $$status, log in $(7)"; grep -E '^(Error|\[ERROR)' $(7) | tail -3; exit 1; }

@@ -92,11 +92,17 @@ define report_placed
 	@grep -E '^(wns|tns|Design area)' build/$(1)/place_report.txt || true
 endef
 
+# Timer settings of the sign-off views and of the sessions that time the top with its tiles, and those of the
+# views that the top's layout reads
+TIMING_HOOKS ?= tools/timing_hooks.tcl
+LAYOUT_TIMING_HOOKS ?= tools/timing_hooks_layout.tcl
+
 # Write a level's timing view at one corner, in a session of its own: level, database, corner, Liberty,
-# view SDC, LEF (optional), SPEF of a routed level (optional)
+# view SDC, LEF (optional), SPEF of a routed level (optional), timer settings
 define write_view
 	@echo "$(3) view of $(1): log in $(4).log"
 	@LAYOUT_DATABASE='$(2)' VIEW_LIBS='$(call corner_libs,$(3))' VIEW_SDC='$(5)' VIEW_NAME='$(1)_$(3)' \
+	  VIEW_HOOKS='$(8)' \
 	  VIEW_LIBERTY='$(4)' VIEW_LEF='$(6)' VIEW_SPEF='$(7)' PLATFORM_DIR='$(FLOW_HOME)/platforms/asap7' \
 	  $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_views.tcl > $(4).log 2>&1 \
 	  || { tail -20 $(4).log; exit 1; }
