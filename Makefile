@@ -16,7 +16,7 @@ RTL_ALL = rtl/rpc_pkg.sv $(sort $(filter-out rtl/rpc_pkg.sv,$(wildcard rtl/*.sv)
 TILE_RTL ?= rtl/rpc_pkg.sv rtl/rpc_clock_gate.sv $(sort $(wildcard rtl/rpc_tile*.sv))
 TOP_RTL ?= $(RTL_ALL)
 
-.PHONY: all ci flat-timing-shift-SS flat-timing-shift-TT flat-timing-shift-FF hold-buffers-top hold-buffers-broken handoff handoff-collect picture-floorplan-top eco-top flat-timing-broken clock-top-broken check-database-broken signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-checks ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
+.PHONY: all ci flat-timing-timer flat-timing-timer-broken flat-timing-shift-SS flat-timing-shift-TT flat-timing-shift-FF hold-buffers-top hold-buffers-broken handoff handoff-collect picture-floorplan-top eco-top flat-timing-broken clock-top-broken check-database-broken signoff flat-timing flat-timing-SS flat-timing-TT flat-timing-FF clock-top pin-order check-targets check-targets-faults lef-top reset-x reset-x-broken coverage scan-shift scan-shift-broken ci-function ci-tile ci-top ci-checks ci-equivalence synth-tile floorplan-tile place-tile cts-tile global-route-tile route-tile final-tile views-tile \
   abstract-tile clock-tile check-routed-tile signoff-tile picture-tile equiv-tile synth-top floorplan-top place-top \
   cts-top global-route-top route-top final-top \
   picture-route-top check-routed-top signoff-top early early-tile early-top equiv-top bench bench-tile mutants bench-four-state check-tile check-top picture-top feed-points-top clean-tile clean-top FORCE
@@ -142,22 +142,30 @@ final-tile: build/rpc_tile/final.def
 # parasitics, and then carry the tile's clock latency. Each corner is written in a session of its own, from
 # constraints with the sign-off derates and without port drivers, because a driver on clk would be counted into
 # every arc.
+# Two sets are written from the same tile. The top's layout reads views written with the router's own timer
+# settings, since the router repairs the top with that timer. Sign-off, flat timing and the hand-off read views
+# written as the sign-off timer times, in build/rpc_tile/signoff_views; the record Flat timing 3 gives the reason.
 TILE_CORNER_VIEWS = build/rpc_tile/rpc_tile_TT.lib build/rpc_tile/rpc_tile_FF.lib
+TILE_SIGNOFF_VIEWS = $(foreach corner,SS TT FF,build/rpc_tile/signoff_views/rpc_tile_$(corner).lib)
 TILE_VIEW_STAGE = $(if $(wildcard build/rpc_tile/final.def),final,place)
 TILE_VIEW_SPEF = $(if $(filter final,$(TILE_VIEW_STAGE)),build/rpc_tile/rpc_tile.spef)
 
-abstract-tile: $(TILE_VIEWS) $(TILE_CORNER_VIEWS)
+abstract-tile: $(TILE_VIEWS) $(TILE_CORNER_VIEWS) $(TILE_SIGNOFF_VIEWS)
 
 build/rpc_tile/keys/views.key: build/rpc_tile/$(TILE_VIEW_STAGE).def FORCE
 	@$(KEY) $@ build/rpc_tile/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SPEF) flow/rpc_tile/views.sdc \
 	  flow/rpc_tile/timing.sdc constraints/rpc_tile.ports.sdc constraints/rpc_tile.lane.sdc flow/write_views.tcl \
-	  tools/flow.mk
+	  tools/flow.mk $(TIMING_HOOKS) $(LAYOUT_TIMING_HOOKS)
 
 $(TILE_VIEWS) &: build/rpc_tile/keys/views.key
-	$(call write_view,rpc_tile,build/rpc_tile/$(TILE_VIEW_STAGE).odb,SS,build/rpc_tile/rpc_tile_SS.lib,flow/rpc_tile/views.sdc,build/rpc_tile/rpc_tile.lef,$(TILE_VIEW_SPEF))
+	$(call write_view,rpc_tile,build/rpc_tile/$(TILE_VIEW_STAGE).odb,SS,build/rpc_tile/rpc_tile_SS.lib,flow/rpc_tile/views.sdc,build/rpc_tile/rpc_tile.lef,$(TILE_VIEW_SPEF),$(LAYOUT_TIMING_HOOKS))
 
 $(TILE_CORNER_VIEWS): build/rpc_tile/rpc_tile_%.lib: build/rpc_tile/keys/views.key
-	$(call write_view,rpc_tile,build/rpc_tile/$(TILE_VIEW_STAGE).odb,$*,$@,flow/rpc_tile/views.sdc,,$(TILE_VIEW_SPEF))
+	$(call write_view,rpc_tile,build/rpc_tile/$(TILE_VIEW_STAGE).odb,$*,$@,flow/rpc_tile/views.sdc,,$(TILE_VIEW_SPEF),$(LAYOUT_TIMING_HOOKS))
+
+$(TILE_SIGNOFF_VIEWS): build/rpc_tile/signoff_views/rpc_tile_%.lib: build/rpc_tile/keys/views.key
+	@mkdir -p $(@D)
+	$(call write_view,rpc_tile,build/rpc_tile/$(TILE_VIEW_STAGE).odb,$*,$@,flow/rpc_tile/views.sdc,,$(TILE_VIEW_SPEF),$(TIMING_HOOKS))
 
 # Routed tile views, after the final layout has been written
 views-tile: build/rpc_tile/final.def
@@ -426,7 +434,7 @@ FLAT_SDC ?= constraints/rpc_top.func.sdc
 FLAT_TILE_SDC ?= constraints/rpc_top.flat.sdc
 FLAT_OUT ?= build/flat_timing
 FLAT_CORNERS := SS TT FF
-$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_VIEW_$(corner) ?= $(FLAT_TILE)/rpc_tile_$(corner).lib))
+$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_VIEW_$(corner) ?= $(FLAT_TILE)/signoff_views/rpc_tile_$(corner).lib))
 FLAT_TOP_FILES = $(FLAT_TOP)/final.v $(FLAT_TOP)/rpc_top.spef
 
 # Flat timing across the tiles against timing on the tile views, at one corner and in one mode
@@ -434,7 +442,7 @@ FLAT_TOP_FILES = $(FLAT_TOP)/final.v $(FLAT_TOP)/rpc_top.spef
 # parasitics. The flat session reads the constraints as the views session wrote them, with the port budgets
 # counted from the same register, and the tiles' own exceptions. Every tile pin but the clock must give the same
 # worst setup and hold slack in both, within 10 ps. To see the check fail on a wrong view, give one corner
-# another corner's view (FLAT_VIEW_FF=build/rpc_tile/rpc_tile_TT.lib).
+# another corner's view (FLAT_VIEW_FF=build/rpc_tile/signoff_views/rpc_tile_TT.lib).
 # Target, corner, constraints, name of the run's files, the tiles' own constraints when read flat
 define flat_timing_run
 $(1): $(FLAT_TOP)/final.def $(FLAT_TILE)/final.def $(FLAT_VIEW_$(2))
@@ -499,6 +507,42 @@ check-database-broken: build/rpc_tile/final.def
 	$(call database_fault,unwired,routed_nets)
 	$(call database_fault,unpowered,supply_pins)
 
+# Flat timing in the router's session against OpenROAD's timer
+# Sign-off times the top in OpenROAD's timer, which takes each input of a gate on its own, and the router's
+# sessions of flat timing are set to time the same way (TIMING_HOOKS). This check reads the netlists, parasitics
+# and constraints of the flat session at SS into OpenROAD's timer and holds the router's flat setup and hold
+# slacks to its own, within 1 ps, on a sample of tile pins: every pin at the end of the result chain, where the
+# last tile's capture registers hold tied constants, the worst pin of each tile port, and every 500th pin. It reads
+# the tables and constraints that flat-timing-SS wrote.
+TIMER_OUT = $(FLAT_OUT)/timer
+TIMER_PORTS = 'g_lane\[14\]\.u_tile/result_in_.*' 'g_lane\[15\]\.u_tile/result_out_.*'
+
+flat-timing-timer: $(FLAT_TOP)/final.def $(FLAT_TILE)/final.def
+	@mkdir -p $(TIMER_OUT)
+	$(PYTHON) scripts/timer_sample.py pick $(FLAT_OUT)/flat_SS.tsv $(TIMER_OUT)/pins.txt --ports $(TIMER_PORTS)
+	@echo "OpenROAD's timer at SS on the sampled pins: log in $(TIMER_OUT)/timer_SS.log"
+	@TIMER_LIBS='$(call corner_libs,SS) $(SRAM_LIBS)' TIMER_TILE_NETLIST='$(FLAT_TILE_NETLIST)' \
+	  TIMER_TOP_NETLIST='$(FLAT_TOP)/final.v' TIMER_TOP_SPEF='$(FLAT_TOP)/rpc_top.spef' \
+	  TIMER_TILE_SPEF='$(FLAT_TILE)/rpc_tile.spef' TIMER_SDC='$(FLAT_OUT)/views_SS.sdc $(FLAT_TILE_SDC)' \
+	  TIMER_PINS='$(TIMER_OUT)/pins.txt' TIMER_TABLE='$(TIMER_OUT)/timer_SS.tsv' \
+	  sta -no_splash -exit scripts/timer_sample.tcl > $(TIMER_OUT)/timer_SS.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|timer sample)' $(TIMER_OUT)/timer_SS.log; \
+	  [ $$status -eq 0 ] || { echo "OpenROAD's timer failed with status $$status, log in $(TIMER_OUT)/timer_SS.log"; exit 1; }
+	$(PYTHON) scripts/timer_sample.py compare $(FLAT_OUT)/flat_SS.tsv $(TIMER_OUT)/timer_SS.tsv
+
+# The same comparison with the router's flat session set to take inputs that carry one signal as switching
+# together, which must fail on the pins at the end of the result chain. It reads OpenROAD's table of the check.
+flat-timing-timer-broken: TIMING_HOOKS = tools/timing_hooks_joint.tcl
+flat-timing-timer-broken: $(FLAT_TOP)/final.def $(FLAT_TILE)/final.def
+	@mkdir -p $(FLAT_BROKEN)/timer
+	$(call hierarchy_timing,scripts/flat_timing.tcl,flat,SS,$(FLAT_TOP_FILES),$(FLAT_TILE_NETLIST) $(FLAT_TILE)/rpc_tile.spef,$(FLAT_OUT)/views_SS.sdc $(FLAT_TILE_SDC),$(FLAT_BROKEN)/timer/flat_SS.log,TIMING_TABLE=$(FLAT_BROKEN)/timer/flat_SS.tsv)
+	@$(PYTHON) scripts/timer_sample.py compare $(FLAT_BROKEN)/timer/flat_SS.tsv $(TIMER_OUT)/timer_SS.tsv \
+	  > $(FLAT_BROKEN)/timer/compare.log 2>&1; status=$$?; sed 's/^/  /' $(FLAT_BROKEN)/timer/compare.log; \
+	  if [ $$status -eq 0 ]; then echo "FAIL the timer comparison passes with inputs switching together"; exit 1; fi; \
+	  grep -q '^FAIL  [0-9]* slacks of the flat session differ' $(FLAT_BROKEN)/timer/compare.log \
+	    || { echo "FAIL the timer comparison fails with inputs switching together, but not on a slack"; exit 1; }
+	@echo "PASS the timer comparison fails with inputs switching together"
+
 # Flat timing and the flat clock check seen to fail
 # The first gives flat timing at FF the tile's typical view. The second makes the root buffer of the tile's tree a
 # delay cell in a copy of the tile netlist. Each passes only when its check fails.
@@ -506,7 +550,7 @@ FLAT_BROKEN = build/flat_timing/broken
 
 flat-timing-broken: build/rpc_top/final.def build/rpc_tile/final.def
 	@mkdir -p $(FLAT_BROKEN)
-	@if $(MAKE) --no-print-directory flat-timing-FF FLAT_VIEW_FF=$(FLAT_TILE)/rpc_tile_TT.lib FLAT_OUT=$(FLAT_BROKEN); \
+	@if $(MAKE) --no-print-directory flat-timing-FF FLAT_VIEW_FF=$(FLAT_TILE)/signoff_views/rpc_tile_TT.lib FLAT_OUT=$(FLAT_BROKEN); \
 	  then echo "FAIL flat timing passes with the typical view at FF"; exit 1; fi
 	@echo "PASS flat timing fails with the typical view at FF"
 
@@ -522,11 +566,12 @@ clock-top-broken: build/rpc_top/final.def build/rpc_tile/final.def
 # Both levels are rebuilt to their GDS where their inputs changed, with the tile's routed views, hand-off views
 # and pin order files. The sign-off command then runs at each level, the tile first, and the project's own checks
 # follow. Every step is run even where an earlier one fails, and the target fails if any did. Give
-# SIGNOFF_FLAGS=--record to write the figures into runs/signoff.csv.
-SIGNOFF_CHECKS = signoff-tile signoff-top check-routed-tile check-routed-top check-database-broken clock-tile \
-  clock-top clock-top-broken check-targets check-targets-faults flat-timing flat-timing-broken scan-shift \
-  scan-shift-broken reset-x reset-x-broken equiv-tile equiv-top hold-buffers-top hold-buffers-broken handoff-collect \
-  picture-floorplan-top proof-stripe-mutant proof-stripe-mutant-broken
+# SIGNOFF_FLAGS=--record to write the figures into runs/signoff.csv. The hand-off views are collected first,
+# before --record changes a tracked file, so that the manifest names the commit as it was checked out.
+SIGNOFF_CHECKS = handoff-collect signoff-tile signoff-top check-routed-tile check-routed-top check-database-broken \
+  clock-tile clock-top clock-top-broken check-targets check-targets-faults flat-timing flat-timing-broken \
+  flat-timing-timer flat-timing-timer-broken scan-shift scan-shift-broken reset-x reset-x-broken equiv-tile \
+  equiv-top hold-buffers-top hold-buffers-broken picture-floorplan-top proof-stripe-mutant proof-stripe-mutant-broken
 
 signoff:
 	$(MAKE) --no-print-directory final-tile
@@ -620,7 +665,7 @@ HANDOFF_MODES := func shift
 # The manifest says so, and the collection fails if the rules ever hold more.
 HANDOFF_FILES = rpc_tile.gds=$(HANDOFF_TILE)/final.gds rpc_tile.lef=$(HANDOFF_TILE)/rpc_tile.lef \
   rpc_tile.v=$(HANDOFF_TILE)/final.v rpc_tile.pins=$(HANDOFF_TILE)/rpc_tile.pins \
-  $(foreach corner,$(HANDOFF_CORNERS),rpc_tile_$(corner).lib=$(HANDOFF_TILE)/rpc_tile_$(corner).lib \
+  $(foreach corner,$(HANDOFF_CORNERS),rpc_tile_$(corner).lib=$(HANDOFF_TILE)/signoff_views/rpc_tile_$(corner).lib \
     rpc_tile_$(corner).spef=$(HANDOFF_TILE)/rpc_tile.spef) \
   $(foreach sdc,$(HANDOFF_MODES) ports lane,rpc_tile.$(sdc).sdc=$(HANDOFF_CONSTRAINTS)/rpc_tile.$(sdc).sdc) \
   rpc_top.gds=$(HANDOFF_TOP)/final.gds rpc_top.lef=$(HANDOFF_TOP)/rpc_top.lef rpc_top.v=$(HANDOFF_TOP)/final.v \

@@ -209,7 +209,12 @@ yet.
        lane number from the first clock, with an assertion that it never changes
        once the core is out of reset. Its scan hops stay timed. The specification
        now says that functional operation starts with a core reset, also after a
-       shift. The last tile's east capture registers stay as they are, and their
-       differences are listed.
-     - ``make flat-timing`` at SS, TT and FF, the tile assertion and its planted
-       fault, and shift hold in the tile's sign-off
+       shift. The last tile's east capture registers stay as they are. Their
+       differences came from the router's joint-input model, which times two gate
+       inputs loaded from one tied net as switching together, and which the
+       sign-off timer does not have. Flat timing and the tile views that sign-off
+       reads are now timed with that model off, as the sign-off timer times, and
+       agree within 10 ps at every corner in both modes (Flat timing 3).
+     - ``make flat-timing`` at SS, TT and FF in both modes, ``make
+       flat-timing-timer`` against OpenROAD's timer, the tile assertion and its
+       planted fault, and shift hold in the tile's sign-off

@@ -1,5 +1,12 @@
 # Timing view of a level at one corner
 
+# Set the timer as sign-off's timer works
+if {![info exists ::env(VIEW_HOOKS)] || ![file readable $::env(VIEW_HOOKS)]} {
+  puts "FAIL  no timer settings (VIEW_HOOKS)"
+  exit 1
+}
+source $::env(VIEW_HOOKS)
+
 read_db $::env(LAYOUT_DATABASE)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib

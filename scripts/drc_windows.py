@@ -37,7 +37,7 @@ def windows(folder, size, total):
         row = max(range(rows), key=lambda index: sum(
             extent.bottom <= die.bottom + (index + 0.5) * pitch_y <= extent.top for extent in extents))
         drawn.add((column, row))
-    return len(files), drawn
+    return len(files), drawn, (columns, rows)
 
 
 def main():
@@ -46,11 +46,15 @@ def main():
     parser.add_argument("--size", type=float, default=10.0, help="largest window edge in um")
     parser.add_argument("--total", type=int, required=True, help="windows of the die")
     parser.add_argument("--list", action="store_true", help="print every window as column,row")
+    parser.add_argument("--map", action="store_true",
+                        help="print the die with each window that some run drew as # and the rest as ., north up")
     args = parser.parse_args()
 
     union = set()
+    grids = set()
     for folder in args.folders:
-        count, drawn = windows(folder, args.size, args.total)
+        count, drawn, grid = windows(folder, args.size, args.total)
+        grids.add(grid)
         if len(drawn) != count:
             sys.exit(f"FAIL {folder}: {count} window files fall into {len(drawn)} windows")
         print(f"{folder}: {count} windows, {len(drawn - union)} of them not drawn before")
@@ -58,6 +62,13 @@ def main():
             print("  " + " ".join(f"{column},{row}" for column, row in sorted(drawn)))
         union |= drawn
     print(f"together: {len(union)} of {args.total} windows ({100.0 * len(union) / args.total:.1f}%)")
+    if args.map:
+        if len(grids) != 1:
+            sys.exit(f"FAIL the runs split the die into different grids: {sorted(grids)}")
+        columns, rows = grids.pop()
+        for row in reversed(range(rows)):
+            line = "".join("#" if (column, row) in union else "." for column in range(columns))
+            print(f"  {row:3d} {line}")
 
 
 if __name__ == "__main__":

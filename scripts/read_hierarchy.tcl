@@ -8,6 +8,13 @@ if {$analysis ni {flat views}} {
   exit 1
 }
 
+# Set the timer as sign-off's timer works
+if {![info exists ::env(TIMING_HOOKS)] || ![file readable $::env(TIMING_HOOKS)]} {
+  puts "FAIL  no timer settings (TIMING_HOOKS)"
+  exit 1
+}
+source $::env(TIMING_HOOKS)
+
 # Read the top with the tile netlist or the tile view
 puts "$analysis timing at $corner: reading the design"
 foreach lib $::env(TIMING_LIBS) {
