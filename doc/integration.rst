@@ -125,6 +125,13 @@ count from the register nearest the mean arrival at the top's registers, 529.0 p
 at SS for ``clk`` in the flat clock check on rpc_top-route-5. Clock the chip's registers at the far end of each port at
 about that time, or take the difference out of the chip's share of the budget.
 
+The tile's Liberty views that the hand-off holds are written with each gate input
+timed on its own, as OpenROAD's timer and the sign-off time them. A timer that
+takes two inputs carrying one signal as switching together reads less hold slack:
+up to 15 ps less on the credit hops between tiles, whose gates take one net on two
+inputs, and 13 ps less at the end of the result chain, whose registers hold tied
+constants (Flat timing 3). The slacks there are about 180 ps and more.
+
 Resets
 ======
 

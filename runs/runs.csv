@@ -42,11 +42,11 @@ rpc_tile-route-2b,rpc_tile,route,3d9e10a+,-,-,-,0,0,2024,-,two BUFx4 ahead of th
 rpc_tile-route-2,rpc_tile,route,35f7d6a,10.4,0.0,5.7,0,0,2034,11969,one BUFx4 ahead of the clock root; clock gates' SE on scan_en; lane number registered; tree 215.7 to 225.2 ps and 9.5 ps skew; 68% routed
 rpc_top-place-2a,rpc_top,place,3d9e10a+,-71.8,-71.8,-,-,-,83780,-,strip 743.904 x 212.49 um; core reset synchronizer placed at the south edge; recovery to the east stretcher copies misses
 rpc_top-route-2,rpc_top,route,0ea300c,20.1,0.0,3.2,0,0,85962,66296,core reset in a region mid channel; top scan inputs timed in the layout; tile instances derated; tile pins 323 to 346 ps at SS
-rpc_top-route-3a,rpc_top,route,0b6bb47+,-25.3,-,-0.3,0,0,86079,-,SLEW_MARGIN 10 at placement; tile clock pins 410 to 422 ps estimated; worse on setup and hold, not kept
+rpc_top-route-3a,rpc_top,route,0b6bb47+,-25.3,-,-0.3,0,0,86079,-,"SLEW_MARGIN 10 at placement; tile clock pins 410 to 422 ps estimated; worse on setup and hold, not kept"
 rpc_top-route-3,rpc_top,route,b599867,20.1,0.0,3.2,0,0,85962,66301,route-2 rebuilt and the slew ECO: five nets buffered halfway to their worst load and routed again with no violation
 rpc_tile-signoff-3,rpc_tile,signoff,35f7d6a,12.9,0.0,6.0,0,0,2005,11969,SIGNOFF PASS; drop 0.46% at 5.15 mW; utilization 68.8%; clock 218.7 ps mean and 9.2 ps skew at SS
 rpc_top-signoff-2,rpc_top,signoff,0ea300c,-,-,-,-,-,-,66296,stopped after electrical failed on 2 pins 1.2 ps over the slew limit; slack and gate-level simulation passed
-rpc_top-signoff-3,rpc_top,signoff,b599867,24.1,0.0,3.7,0,0,10550,66261,SIGNOFF FAIL on ir alone (VDD 2.37%, VSS 1.85%); DRC clean in 330 of 1650 windows; levels and goals pass
+rpc_top-signoff-3,rpc_top,signoff,b599867,24.1,0.0,3.7,0,0,10550,66261,"SIGNOFF FAIL on ir alone (VDD 2.37%, VSS 1.85%); DRC clean in 330 of 1650 windows; levels and goals pass"
 rpc_top-signoff-4,rpc_top,signoff,b599867,24.1,0.0,3.7,0,0,10550,66261,the same layout with the VDD drop listed; SIGNOFF OPEN
 rpc_tile-route-3a,rpc_tile,route,acc6d0b+,12.1,0.0,6.1,0,0,2036,-,lane register exception; tile drop 0.61% VDD and 0.70% VSS at cells 4.7 um from the last M5 strap; not kept
 rpc_top-drop-1a,rpc_top,ir,b599867+,-,-,-,-,-,-,-,Top route 3 regridded with full-width stacks over the tiles; ir alone: VDD 2.04% VSS 1.85%
@@ -71,3 +71,9 @@ rpc_tile-drc-seed2,rpc_tile,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 2 in
 rpc_tile-release-1,rpc_tile,release,f45fc4c,10.9,0.0,5.0,0,0,1993,11948,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 28 checks; record of 17 figures compared
 rpc_top-release-1,rpc_top,release,f45fc4c,14.6,0.0,5.5,0,0,9965,58832,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 31 checks; record of 19 figures compared; DRC on the default 330 windows
 rpc_top-drc-seed2b,rpc_top,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 2 in the whole run's clone after the release runs; pass in 2990 s; 330 windows with 143 outside the default draw; 573 of 1650 with the default draw and seed 3
+rpc_top-views-trial,rpc_top,clock,c5718c2+,-,-,-,-,-,-,-,trial: the top's layout read tile views written as the sign-off timer times; setup -76.7 ps at placement; tree of 2617 buffers and 19 levels; make clock-top failed on insertion 659.9 ps at SS with 78.0 ps skew; not kept (Flat timing 3; Top clock 1)
+rpc_top-clock-trial,rpc_top,eco,c5718c2+,16.4,0.0,5.5,-,-,-,-,trial: the router's evening of the routed tree in the routed ECO; each evening round cost up to 30 ps of setup and was undone; make clock-top 71.7 ps again; not kept (Top clock 1)
+rpc_top-drc-seed4,rpc_top,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 4 in the whole run's clone of f45fc4c; pass in 6344 s on 5 threads; 330 windows with 96 outside the earlier four draws' union (Top DRC 1)
+rpc_top-drc-seed5,rpc_top,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 5 in the whole run's clone of f45fc4c; pass in 6260 s on 5 threads; 330 windows with 60 new; 729 of 1650 with the default draw and seeds 2 to 5 (Top DRC 1)
+rpc_tile-signoff-6,rpc_tile,signoff,bda10db,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; every figure as rpc_tile-signoff-5
+rpc_top-signoff-8,rpc_top,signoff,bda10db,14.6,0.0,5.5,0,0,9965,58832,make signoff from a fresh clone; SIGNOFF PASS with the sign-off tile views; final DEF equal to rpc_top-signoff-7's; every recorded figure as rpc_top-signoff-7; make signoff: every step passed in 120 min 52 s
