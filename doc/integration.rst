@@ -6,9 +6,9 @@ Bridleway-RPC comes to the chip as one hard block, ``rpc_top``, which you place
 between the fetch unit to its south and the color pipeline to its north. The block
 holds 16 instances of the hardened lane ``rpc_tile`` in one row along its north
 edge, a depth SRAM below each tile, eight color banks under the middle lanes and
-the control logic at its west end. Both levels pass their sign-off, but the design
-is not signed off as a whole: at SS, flat timing and the tile views differ by more
-than 10 ps on 22 hold slacks (see `Open items`_).
+the control logic at its west end. Both levels pass their sign-off, and every check
+of the project passes, flat timing against the tile views at every corner included;
+what the checks have not covered is listed under `Open items`_.
 
 Each figure names the run that measured it or the document section that derives
 it. Figures marked (estimate) rest on the SRAMs' typical-only abstract views.
@@ -263,14 +263,12 @@ macros. Each is an estimate.
 Open items
 ==========
 
-The whole run of commit f45fc4c gave SIGNOFF PASS for the tile (rpc_tile-signoff-5)
-and for the top (rpc_top-signoff-7). The top's DRC found no marker in the 330 of
-1,650 windows that its run draws, nor in the further draws recorded in Top sign-off
-7; the rest of the die has not been checked.
+The whole run of commit bda10db gave SIGNOFF PASS for the tile (rpc_tile-signoff-6)
+and for the top (rpc_top-signoff-8), with the layouts of release 1.0, and every
+project check passed. Timing on the tile views agrees with flat timing within 10 ps
+on every tile pin at SS, TT and FF in both modes (within 5.6 ps; Flat timing 3).
 
-Timing on the tile views agrees with flat timing within 10 ps in shift mode at every
-corner and in functional mode at TT and FF. At SS, 22 hold slacks of the last tile's
-east chain differ by up to 13.2 ps, on paths from registers that the top's ties hold
-at constants, with over 170 ps of slack (Flat timing 2, rpc_top-signoff-7). Three
-fixes were tried and failed, so the item stays open and the design is not signed off
-as a whole.
+The top's DRC found no marker in the 330 of 1,650 windows that each run draws, and
+five draws have covered 729 windows together (Top DRC 1); the rest of the die has
+not been checked at the top. The flat block's clock skew is 71.7 ps at SS against
+its 120 ps limit; Top clock 1 gives its cause.

@@ -166,6 +166,14 @@ two timers reduce the same parasitics slightly differently. The planted fault ru
 with its default and must fail; its worst pins are the credit hops at the chain's end (185.7 ps against 202.9
 ps). OpenROAD's timer took 211 s to read and time the design and 902 s in all, on one thread.
 
+In the whole run
+================
+
+The whole run of commit bda10db (Top sign-off 8) rebuilt the same layouts from an empty build folder and gave
+the same figures: all six comparisons pass, with the largest differences of the table above, the router's flat
+session equals OpenROAD's timer within 0.87 ps on the 185 sampled pins (OpenROAD's timer took 806 s), and the
+planted fault fails with 74 slacks over 1 ps, by up to 17.23 ps.
+
 Not checked
 ===========
 

@@ -53,6 +53,9 @@ Draws
      - 60
      - 729 (44.2%)
 
+A further draw, ``--seed 6`` on three threads, was stopped after 169 of its 330 windows, when it could no
+longer end before the release runs were recorded; it gave no verdict and counts for nothing here.
+
 No draw found a marker outside the 16 rules that stock blocks break too, which the sign-off does not judge
 (221,176 such markers in each of seeds 4 and 5). Each draw cost 530 to 700 thread-minutes here.
 
@@ -117,5 +120,6 @@ its wires. Those parts of the top's own layout are checked only where a draw fel
 Not checked
 ===========
 
-921 of the 1,650 windows have not been run through the deck at the top. Further draws were limited by their
-cost beside the release runs: each takes 100 to 145 minutes on four or five threads.
+921 of the 1,650 windows have not been run through the deck at the top. Two further draws were completed where
+six were planned: each takes 100 to 145 minutes on four or five threads, and the whole run and the release runs
+of release 1.1 took the machine's other threads.

@@ -77,3 +77,6 @@ rpc_top-drc-seed4,rpc_top,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 4 in t
 rpc_top-drc-seed5,rpc_top,drc,f45fc4c,-,-,-,-,0,-,-,DRC alone with --seed 5 in the whole run's clone of f45fc4c; pass in 6260 s on 5 threads; 330 windows with 60 new; 729 of 1650 with the default draw and seeds 2 to 5 (Top DRC 1)
 rpc_tile-signoff-6,rpc_tile,signoff,bda10db,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; every figure as rpc_tile-signoff-5
 rpc_top-signoff-8,rpc_top,signoff,bda10db,14.6,0.0,5.5,0,0,9965,58832,make signoff from a fresh clone; SIGNOFF PASS with the sign-off tile views; final DEF equal to rpc_top-signoff-7's; every recorded figure as rpc_top-signoff-7; make signoff: every step passed in 120 min 52 s
+rpc_top-drc-seed6,rpc_top,drc,f45fc4c,-,-,-,-,-,-,-,DRC alone with --seed 6 on 3 threads; stopped after 169 of 330 windows; no verdict
+rpc_tile-release-2,rpc_tile,release,bda10db,10.9,0.0,5.0,0,0,1993,11948,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 28 checks in 13 min on 8 threads; record of 17 figures compared
+rpc_top-release-2,rpc_top,release,bda10db,14.6,0.0,5.5,0,0,9965,58832,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 31 checks in 68 min on 11 threads; record of 19 figures compared; DRC on the default 330 windows
