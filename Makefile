@@ -726,6 +726,32 @@ HOLD_CENSUS = $(PYTHON) scripts/hold_buffers.py $(foreach lef,$(HOLD_LEFS),--lef
 hold-buffers-top: $(HOLD_NETLIST)
 	$(HOLD_CENSUS) $(HOLD_NETLIST) --report $(HOLD_REPORT)
 
+# Power of the top by place and kind, from the top's sign-off run
+POWER_SIGNOFF ?= build/signoff-top
+POWER_TILE_REPORT ?= build/signoff-tile/report.json
+POWER_REPORT ?= build/rpc_top/power_breakdown.txt
+POWER_BREAKDOWN = $(PYTHON) scripts/power_breakdown.py $(foreach lef,$(HOLD_LEFS),--lef $(lef)) \
+  --report $(POWER_SIGNOFF)/report.json --tile-report $(POWER_TILE_REPORT) \
+  --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+  --liberty $(POWER_SIGNOFF)/power/macro0.lib --liberty $(POWER_SIGNOFF)/power/macro1.lib \
+  --limits signoff/rpc_top.limits.toml
+
+power-breakdown-top: $(HOLD_NETLIST)
+	$(POWER_BREAKDOWN) --instances $(POWER_SIGNOFF)/power/instances.tsv $(HOLD_NETLIST) > $(POWER_REPORT)
+	@cat $(POWER_REPORT)
+
+# The breakdown on a power table with one row cut short, which must fail
+power-breakdown-broken: $(HOLD_NETLIST)
+	@mkdir -p $(HOLD_BROKEN)
+	@awk -F'\t' -v OFS='\t' '/fakeram_256x128/ && !done {NF = 4; done = 1} {print}' \
+	  $(POWER_SIGNOFF)/power/instances.tsv > $(HOLD_BROKEN)/instances_cut.tsv
+	@if $(POWER_BREAKDOWN) --instances $(HOLD_BROKEN)/instances_cut.tsv $(HOLD_NETLIST) \
+	  > $(HOLD_BROKEN)/power_cut.log 2>&1; then echo "FAIL the breakdown passes a cut row"; exit 1; fi
+	@grep '^FAIL' $(HOLD_BROKEN)/power_cut.log | sed 's/^/  /'
+	@grep -q '^FAIL .*unparsed row' $(HOLD_BROKEN)/power_cut.log \
+	  || { echo "FAIL the breakdown fails on the cut row, but not as unparsed"; exit 1; }
+	@echo "PASS the breakdown fails on a power table with a row cut short"
+
 # The census on two broken copies of the netlist, which must both fail
 # One copy has its hold buffers renamed, so that none is found, and the other has a line that no netlist holds.
 HOLD_BROKEN ?= build/hold_buffers_broken

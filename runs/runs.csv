@@ -80,3 +80,4 @@ rpc_top-signoff-8,rpc_top,signoff,bda10db,14.6,0.0,5.5,0,0,9965,58832,make signo
 rpc_top-drc-seed6,rpc_top,drc,f45fc4c,-,-,-,-,-,-,-,DRC alone with --seed 6 on 3 threads; stopped after 169 of 330 windows; no verdict
 rpc_tile-release-2,rpc_tile,release,bda10db,10.9,0.0,5.0,0,0,1993,11948,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 28 checks in 13 min on 8 threads; record of 17 figures compared
 rpc_top-release-2,rpc_top,release,bda10db,14.6,0.0,5.5,0,0,9965,58832,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 31 checks in 68 min on 11 threads; record of 19 figures compared; DRC on the default 330 windows
+rpc_top-power-1,rpc_top,power,bda10db,-,-,-,-,-,-,-,"scripts/power_breakdown.py on rpc_top-signoff-8: 262.4 mW = 23.3 standard cells + 96.6 SRAM views + 60.0 SRAM allowance + 82.5 tile allowance; SRAM clock pins 91.1 mW, 34.7 of it while ce_in is low"
