@@ -588,7 +588,13 @@ endpoints as false.
 
 Clock gates are ICG cells in ``rpc_clock_gate``, with the test enable tied to
 ``scan_en``. They gate wide register groups that have an enable, such as the
-reorder-buffer rows, the job registers and the context buffers.
+reorder-buffer rows, the job registers and the context buffers. Each SRAM wrapper
+also gates its macro's clock with the macro's own ``ce_in``, so that the clock pin
+toggles only in cycles with an access. The macro's view charges its clock pin on
+every edge, enabled or not, and that was the largest share of the top's estimated
+power (Top power 1). The gate leaves the function unchanged, because a macro with
+``ce_in`` low does not write, and its read data is used only in the cycle after a
+read. In scan shift the gates are open, so the macros are clocked as before.
 
 Floorplan
 =========

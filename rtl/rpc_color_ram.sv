@@ -2,6 +2,7 @@
 
 module rpc_color_ram (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        ce_in,
   input  logic        we_in,
   input  logic [7:0]  addr_in,
@@ -9,8 +10,20 @@ module rpc_color_ram (
   output logic [31:0] rd_out
 );
 
-  fakeram7_256x32 u_macro (
+  logic ram_clk;
+
+  // Gate the macro clock
+  // The macro's timing view charges its clock pin on every edge, with ce_in high or low, so the clock runs
+  // only in cycles with an access.
+  rpc_clock_gate u_gate (
     .clk     (clk),
+    .en      (ce_in),
+    .test_en (test_en),
+    .gclk    (ram_clk)
+  );
+
+  fakeram7_256x32 u_macro (
+    .clk     (ram_clk),
     .ce_in   (ce_in),
     .we_in   (we_in),
     .addr_in (addr_in),

@@ -48,6 +48,7 @@ module rpc_top_depth_port (
   // Give the macro to a fill write and drop the lane read of that cycle
   rpc_depth_ram u_ram (
     .clk     (clk),
+    .test_en (scan_en),
     .ce_in   (write_q || depth_rd),
     .we_in   (write_q),
     .addr_in (write_q ? write_addr_q : depth_addr),

@@ -101,6 +101,7 @@ module rpc_xbar_bank
 
   rpc_color_ram u_ram (
     .clk     (clk),
+    .test_en (scan_en),
     .ce_in   (ce_q),
     .we_in   (we_q),
     .addr_in (addr_q),
