@@ -74,9 +74,10 @@ build/$(1)/place.def: build/$(1)/keys/place.key
 endef
 
 TILE_VIEWS = build/rpc_tile/rpc_tile.lef build/rpc_tile/rpc_tile_SS.lib
+TILE_CORNER_VIEWS = build/rpc_tile/rpc_tile_TT.lib build/rpc_tile/rpc_tile_FF.lib
 
 $(eval $(call level_layout,rpc_tile,,))
-$(eval $(call level_layout,rpc_top,$(TILE_VIEWS),build/rpc_tile/rpc_tile_SS.lib))
+$(eval $(call level_layout,rpc_top,$(TILE_VIEWS) $(TILE_CORNER_VIEWS),build/rpc_tile/rpc_tile_SS.lib))
 
 floorplan-tile: build/rpc_tile/floorplan.def
 place-tile: build/rpc_tile/place.def
@@ -141,30 +142,22 @@ final-tile: build/rpc_tile/final.def
 # first written from the placed tile. Once the tile has a final layout they are written from it, with its
 # parasitics, and then carry the tile's clock latency. Each corner is written in a session of its own, from
 # constraints with the sign-off derates and without port drivers, because a driver on clk would be counted into
-# every arc.
-# Two sets are written from the same tile. The top's layout reads views written with the router's own timer
-# settings, since the router repairs the top with that timer. Sign-off, flat timing and the hand-off read views
-# written as the sign-off timer times, in build/rpc_tile/signoff_views; the record Flat timing 3 gives the reason.
-TILE_CORNER_VIEWS = build/rpc_tile/rpc_tile_TT.lib build/rpc_tile/rpc_tile_FF.lib
-TILE_SIGNOFF_VIEWS = $(foreach corner,SS TT FF,build/rpc_tile/signoff_views/rpc_tile_$(corner).lib)
+# every arc. One set serves the top's layout, sign-off, flat timing and the hand-off. It is timed as the sign-off
+# timer times, with each gate input on its own (the record Flat timing 3 gives the reason).
 TILE_VIEW_STAGE = $(if $(wildcard build/rpc_tile/final.def),final,place)
 TILE_VIEW_SPEF = $(if $(filter final,$(TILE_VIEW_STAGE)),build/rpc_tile/rpc_tile.spef)
 
-abstract-tile: $(TILE_VIEWS) $(TILE_CORNER_VIEWS) $(TILE_SIGNOFF_VIEWS)
+abstract-tile: $(TILE_VIEWS) $(TILE_CORNER_VIEWS)
 
 build/rpc_tile/keys/views.key: build/rpc_tile/$(TILE_VIEW_STAGE).def FORCE
 	@$(KEY) $@ build/rpc_tile/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SPEF) flow/rpc_tile/views.sdc \
 	  flow/rpc_tile/timing.sdc constraints/rpc_tile.ports.sdc constraints/rpc_tile.lane.sdc flow/write_views.tcl \
-	  tools/flow.mk $(TIMING_HOOKS) $(LAYOUT_TIMING_HOOKS)
+	  tools/flow.mk $(TIMING_HOOKS)
 
 $(TILE_VIEWS) &: build/rpc_tile/keys/views.key
-	$(call write_view,rpc_tile,build/rpc_tile/$(TILE_VIEW_STAGE).odb,SS,build/rpc_tile/rpc_tile_SS.lib,flow/rpc_tile/views.sdc,build/rpc_tile/rpc_tile.lef,$(TILE_VIEW_SPEF),$(LAYOUT_TIMING_HOOKS))
+	$(call write_view,rpc_tile,build/rpc_tile/$(TILE_VIEW_STAGE).odb,SS,build/rpc_tile/rpc_tile_SS.lib,flow/rpc_tile/views.sdc,build/rpc_tile/rpc_tile.lef,$(TILE_VIEW_SPEF),$(TIMING_HOOKS))
 
 $(TILE_CORNER_VIEWS): build/rpc_tile/rpc_tile_%.lib: build/rpc_tile/keys/views.key
-	$(call write_view,rpc_tile,build/rpc_tile/$(TILE_VIEW_STAGE).odb,$*,$@,flow/rpc_tile/views.sdc,,$(TILE_VIEW_SPEF),$(LAYOUT_TIMING_HOOKS))
-
-$(TILE_SIGNOFF_VIEWS): build/rpc_tile/signoff_views/rpc_tile_%.lib: build/rpc_tile/keys/views.key
-	@mkdir -p $(@D)
 	$(call write_view,rpc_tile,build/rpc_tile/$(TILE_VIEW_STAGE).odb,$*,$@,flow/rpc_tile/views.sdc,,$(TILE_VIEW_SPEF),$(TIMING_HOOKS))
 
 # Routed tile views, after the final layout has been written
@@ -434,7 +427,7 @@ FLAT_SDC ?= constraints/rpc_top.func.sdc
 FLAT_TILE_SDC ?= constraints/rpc_top.flat.sdc
 FLAT_OUT ?= build/flat_timing
 FLAT_CORNERS := SS TT FF
-$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_VIEW_$(corner) ?= $(FLAT_TILE)/signoff_views/rpc_tile_$(corner).lib))
+$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_VIEW_$(corner) ?= $(FLAT_TILE)/rpc_tile_$(corner).lib))
 FLAT_TOP_FILES = $(FLAT_TOP)/final.v $(FLAT_TOP)/rpc_top.spef
 
 # Flat timing across the tiles against timing on the tile views, at one corner and in one mode
@@ -442,7 +435,7 @@ FLAT_TOP_FILES = $(FLAT_TOP)/final.v $(FLAT_TOP)/rpc_top.spef
 # parasitics. The flat session reads the constraints as the views session wrote them, with the port budgets
 # counted from the same register, and the tiles' own exceptions. Every tile pin but the clock must give the same
 # worst setup and hold slack in both, within 10 ps. To see the check fail on a wrong view, give one corner
-# another corner's view (FLAT_VIEW_FF=build/rpc_tile/signoff_views/rpc_tile_TT.lib).
+# another corner's view (FLAT_VIEW_FF=build/rpc_tile/rpc_tile_TT.lib).
 # Target, corner, constraints, name of the run's files, the tiles' own constraints when read flat
 define flat_timing_run
 $(1): $(FLAT_TOP)/final.def $(FLAT_TILE)/final.def $(FLAT_VIEW_$(2))
@@ -550,7 +543,7 @@ FLAT_BROKEN = build/flat_timing/broken
 
 flat-timing-broken: build/rpc_top/final.def build/rpc_tile/final.def
 	@mkdir -p $(FLAT_BROKEN)
-	@if $(MAKE) --no-print-directory flat-timing-FF FLAT_VIEW_FF=$(FLAT_TILE)/signoff_views/rpc_tile_TT.lib FLAT_OUT=$(FLAT_BROKEN); \
+	@if $(MAKE) --no-print-directory flat-timing-FF FLAT_VIEW_FF=$(FLAT_TILE)/rpc_tile_TT.lib FLAT_OUT=$(FLAT_BROKEN); \
 	  then echo "FAIL flat timing passes with the typical view at FF"; exit 1; fi
 	@echo "PASS flat timing fails with the typical view at FF"
 
@@ -665,7 +658,7 @@ HANDOFF_MODES := func shift
 # The manifest says so, and the collection fails if the rules ever hold more.
 HANDOFF_FILES = rpc_tile.gds=$(HANDOFF_TILE)/final.gds rpc_tile.lef=$(HANDOFF_TILE)/rpc_tile.lef \
   rpc_tile.v=$(HANDOFF_TILE)/final.v rpc_tile.pins=$(HANDOFF_TILE)/rpc_tile.pins \
-  $(foreach corner,$(HANDOFF_CORNERS),rpc_tile_$(corner).lib=$(HANDOFF_TILE)/signoff_views/rpc_tile_$(corner).lib \
+  $(foreach corner,$(HANDOFF_CORNERS),rpc_tile_$(corner).lib=$(HANDOFF_TILE)/rpc_tile_$(corner).lib \
     rpc_tile_$(corner).spef=$(HANDOFF_TILE)/rpc_tile.spef) \
   $(foreach sdc,$(HANDOFF_MODES) ports lane,rpc_tile.$(sdc).sdc=$(HANDOFF_CONSTRAINTS)/rpc_tile.$(sdc).sdc) \
   rpc_top.gds=$(HANDOFF_TOP)/final.gds rpc_top.lef=$(HANDOFF_TOP)/rpc_top.lef rpc_top.v=$(HANDOFF_TOP)/final.v \

@@ -40,7 +40,7 @@ name = "fakeram7_256x32"
 name = "rpc_tile"
 lef = "build/rpc_tile/rpc_tile.lef"
 gds = "build/rpc_tile/final.gds"
-lib = { slow = "build/rpc_tile/signoff_views/rpc_tile_SS.lib", typical = "build/rpc_tile/signoff_views/rpc_tile_TT.lib", fast = "build/rpc_tile/signoff_views/rpc_tile_FF.lib" }
+lib = { slow = "build/rpc_tile/rpc_tile_SS.lib", typical = "build/rpc_tile/rpc_tile_TT.lib", fast = "build/rpc_tile/rpc_tile_FF.lib" }
 report = "build/signoff-tile/report.json"
 
 # Scan of the top's own flops is swapped in and stitched by the layout
