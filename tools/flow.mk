@@ -52,8 +52,10 @@ endef
 rpc_tile_CTS_ARGS := -max_skew 40 -max_slew 50
 # The top's tree takes the tiles' clock latency from their views and balances its own registers to the tile flops
 # within the same skew bound. -latency_as_skew builds the SRAMs' clock lead, which the top's tree settings set
-# as a pin latency.
-rpc_top_CTS_ARGS := -max_skew 40 -max_slew 50 -latency_as_skew
+# as a pin latency. The trunk is built of the three largest buffers only: with the smaller ones in the list, the
+# builder put BUFx4 to BUFx12 cells on nets of 150 to 250 um, at 60 to 90 ps a level.
+rpc_top_CTS_ARGS := -max_skew 40 -max_slew 50 -latency_as_skew \
+  -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
 # Run layout steps of one level in the stock flow: level, stage, flow targets
 # A stage reruns from its content key, so only the flow's do- targets are called, which skip its date checks.
@@ -92,10 +94,8 @@ define report_placed
 	@grep -E '^(wns|tns|Design area)' build/$(1)/place_report.txt || true
 endef
 
-# Timer settings of the sign-off views and of the sessions that time the top with its tiles, and those of the
-# views that the top's layout reads
+# Timer settings of the tile views and of the sessions that time the top with its tiles
 TIMING_HOOKS ?= tools/timing_hooks.tcl
-LAYOUT_TIMING_HOOKS ?= tools/timing_hooks_layout.tcl
 
 # Write a level's timing view at one corner, in a session of its own: level, database, corner, Liberty,
 # view SDC, LEF (optional), SPEF of a routed level (optional), timer settings
