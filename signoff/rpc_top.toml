@@ -128,6 +128,11 @@ fails = "bench:run/test=core_reset,case=basic"
 patch = "tests/faults/lane_changes.patch"
 fails = "bench:run/test=short,case=short"
 
+# Power on the workload at TT, 10% below release 1.1's 262.4 mW, with the same allowances
+[[goal]]
+figure = "power_mw"
+max = 236.0
+
 # Supply feed points
 # Written by scripts/feed_points.py from the placed DEF. The chip's supply straps, 40 um apart for each
 # net, cross every M9 strap of the block, and each crossing is a feed point.
