@@ -525,10 +525,13 @@ flat-timing-timer: $(FLAT_TOP)/final.def $(FLAT_TILE)/final.def
 
 # The same comparison with the router's flat session set to take inputs that carry one signal as switching
 # together, which must fail on the pins at the end of the result chain. It reads OpenROAD's table of the check.
-flat-timing-timer-broken: TIMING_HOOKS = tools/timing_hooks_joint.tcl
+# The settings reach that one session only: as a variable of the target they would also reach the tile views
+# through the prerequisites, and rebuild the top on views timed the other way.
+JOINT_TIMING_HOOKS = tools/timing_hooks_joint.tcl
+
 flat-timing-timer-broken: $(FLAT_TOP)/final.def $(FLAT_TILE)/final.def
 	@mkdir -p $(FLAT_BROKEN)/timer
-	$(call hierarchy_timing,scripts/flat_timing.tcl,flat,SS,$(FLAT_TOP_FILES),$(FLAT_TILE_NETLIST) $(FLAT_TILE)/rpc_tile.spef,$(FLAT_OUT)/views_SS.sdc $(FLAT_TILE_SDC),$(FLAT_BROKEN)/timer/flat_SS.log,TIMING_TABLE=$(FLAT_BROKEN)/timer/flat_SS.tsv)
+	$(call hierarchy_timing,scripts/flat_timing.tcl,flat,SS,$(FLAT_TOP_FILES),$(FLAT_TILE_NETLIST) $(FLAT_TILE)/rpc_tile.spef,$(FLAT_OUT)/views_SS.sdc $(FLAT_TILE_SDC),$(FLAT_BROKEN)/timer/flat_SS.log,TIMING_TABLE=$(FLAT_BROKEN)/timer/flat_SS.tsv TIMING_HOOKS=$(JOINT_TIMING_HOOKS))
 	@$(PYTHON) scripts/timer_sample.py compare $(FLAT_BROKEN)/timer/flat_SS.tsv $(TIMER_OUT)/timer_SS.tsv \
 	  > $(FLAT_BROKEN)/timer/compare.log 2>&1; status=$$?; sed 's/^/  /' $(FLAT_BROKEN)/timer/compare.log; \
 	  if [ $$status -eq 0 ]; then echo "FAIL the timer comparison passes with inputs switching together"; exit 1; fi; \
