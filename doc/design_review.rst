@@ -7,8 +7,9 @@ concrete cases through it: sizes against the floorplan, timing budgets across th
 levels and corners, the clock and power plans, and the design's own hazards. Every
 row below is a case that failed, with the change that followed and what covers it.
 Rows A to C are cases found later by reading the plan again, row D is the
-review of a later change to the band rules, and row E the review of the timing
-exception on the lane register and of a proposed change to the result chain's end. An entry marked planned does not run
+review of a later change to the band rules, row E the review of the timing
+exception on the lane register and of a proposed change to the result chain's end,
+and rows F to H the review of the SRAM clock gates. An entry marked planned does not run
 yet.
 
 .. list-table::
@@ -218,3 +219,33 @@ yet.
      - ``make flat-timing`` at SS, TT and FF in both modes, ``make
        flat-timing-timer`` against OpenROAD's timer, the tile assertion and its
        planted fault, and shift hold in the tile's sign-off
+   * - F
+     - The depth copy's read strobe from the tile now also enables the SRAM's clock
+       gate. The gate's latch closes at the gate's own clock pin, which sits ahead of
+       the macro's clock pin by the gate and the buffer after it, and needs about
+       70 ps of setup at SS. The strobe therefore keeps less of its 350 ps output
+       budget than the macro's ``ce_in`` allowed, about 20 ps by the estimates of the
+       timing budgets.
+     - medium
+     - The depth port's budget text now covers the gate. On the routed top the
+       tightest lane keeps 72.5 ps of setup slack at the gate at SS (lane 6), and the
+       tightest ``ce_in`` of release 1.1 kept 82.3 ps (lane 8). The color banks' gates
+       are enabled from a register beside the bank.
+     - sign-off timing of the top at SS, and the tile's output budget
+   * - G
+     - Each SRAM gate is the smallest ICG, and on its own it would drive the
+       macro's clock pin of about 25 fF with a slew of about 357 ps at SS, over the
+       320 ps limit.
+     - low
+     - None in the RTL. The tree builder buffers every gated clock net to its slew
+       target, and it puts one buffer after each SRAM gate. The SRAM lead is measured
+       on the routed top at the macro's clock pin.
+     - sign-off slew checks, ``make clock-top``
+   * - H
+     - The testbench cannot see the gating. A mutant that holds a gate's enable high
+       changes no output, so the mutant check replaces it as equivalent, and the saving
+       rests on the SRAM views, which charge the clock pin on every edge.
+     - low
+     - The top's sign-off carries a power goal of 236 mW, which fails if the gates
+       stop gating. The saving is stated as an estimate.
+     - the ``power_mw`` goal of the top's sign-off

@@ -322,7 +322,12 @@ Clock trunk
 The core clock enters at ``clk`` in the south edge, in the memory-row channel
 nearest the middle (x = 376.912 um). The tree builder of the layout tools builds one
 tree for ``clk`` from there, with a skew bound of 40 ps and a leaf slew of 50 ps
-(``tools/flow.mk``). Its upper levels are routed on M6 and M7
+(``tools/flow.mk``). It builds the tree of BUFx12f, BUFx16f and BUFx24 cells only,
+since smaller buffers on the trunk's nets of 150 to 250 um took 60 to 90 ps a level.
+Before the tree is built, every clock gate that drives more than two registers is
+upsized from ICGx1 to ICGx4 (``flow/rpc_top/clock.tcl``), so that most gated branches
+need one or two buffer levels under the gate. The deepest gated branch sets the
+latency of the whole tree, and Top clock 2 gives the figures. Its upper levels are routed on M6 and M7
 (``flow/rpc_top/route_layers.tcl``), with double spacing on the upper half of the
 levels, and the nets that reach registers use the signal layers. The tree feeds
 three kinds of load.
@@ -330,9 +335,10 @@ three kinds of load.
 * Each tile's ``clk`` pin in the middle of its south edge. The tree takes the tile's
   clock latency from its timing view, so that the tile flops are balanced with the
   top's registers.
-* The depth copies and the color banks. Their clock pins get a latency of -35 ps
-  while the tree is built (``flow/rpc_top/clock.tcl``), which the builder turns into
-  a lead over the registers around them.
+* The depth copies and the color banks, each behind a clock gate of its own that
+  passes the clock only in cycles with an access. Their clock pins get a latency of
+  -35 ps while the tree is built (``flow/rpc_top/clock.tcl``), which the builder turns
+  into a lead over the registers around them.
 * The top's own registers.
 
 The tree is sized on clock wires priced as M5, because the platform's estimate of

@@ -707,8 +707,11 @@ The depth copies are clocked early so that the address path can meet the macros'
 50 ps input hold (estimate). The lead shrinks to about half at FF. Every SRAM input,
 including the fill write data and the color bank inputs, is therefore held to a
 hold budget at FF of 50 ps of macro hold plus 10 ps of uncertainty plus the skew
-there, and the hold buffers that this needs stand in the pin channels. The
-configuration clock has its own small tree in the west region.
+there, and the hold buffers that this needs stand in the pin channels. Each
+SRAM's lead is set at its clock pin, behind its clock gate. On the routed top the
+depth copies lead their tile flops by 18.3 ps on the mean at SS, and by 30.3 ps in
+release 1.1, so about 50 ps remains a target that the layout does not reach (Top
+clock 2). The configuration clock has its own small tree in the west region.
 
 Power grid and IR drop
 ======================
@@ -725,27 +728,31 @@ The top gets 2.0%, because it carries all current from the feed points down to t
 tile pins, and the tile row is the densest region. Feed points are modelled as the
 chip grid's connections to the M9 straps, at a pitch of 40 um or less.
 
-.. list-table:: Power by region (estimates, replaced by the workload's power)
+.. list-table:: Power by region at TT on the workload (Top sign-off 9 and Tile sign-off 7; SRAM figures are estimates)
    :header-rows: 1
 
    * - Region
      - Power
      - Density
-   * - Tile row (90% of the logic)
-     - about 126 mW, 7.9 mW per tile
-     - about 2.5 W/mm2 in a tile
+   * - Tile row
+     - 82.5 mW, 5.16 mW per tile
+     - about 1.7 W/mm2 in a tile
    * - Top logic
-     - about 14 mW
+     - 23.4 mW
      - low, spread over the west region and the channel
    * - Depth copies
-     - 16 x 3 mW = 48 mW
-     - about 1.0 W/mm2 over the memory row, with the banks
+     - 89.2 mW: 41.2 mW from the SRAM views and 16 x 3 mW of allowance
+     - about 1.9 W/mm2 over the memory row, with the banks
    * - Color banks
-     - 8 x 1.5 mW = 12 mW
+     - 32.0 mW: 20.0 mW from the SRAM views and 8 x 1.5 mW of allowance
      -
    * - Whole strip
-     - about 200 mW
-     - about 1.2 W/mm2
+     - 227.1 mW
+     - about 1.4 W/mm2
+
+The sign-off counts each SRAM twice over, with the power of its timing view and with
+its allowance, and the tiles by the power of their own sign-off. Top power 1 gives
+the split of release 1.1, before the SRAM clocks were gated.
 
 Verification
 ============

@@ -187,7 +187,10 @@ Depth port
 The depth port closes the search loop, so neither side may add a register. The address and read strobe leave the
 tile's address register through at most one buffer, 235 ps with up to 20 um of wire to the south edge. Outside,
 the top's 2:1 port mux, a buffer and about 80 um of wire to the SRAM's address pins take 140 ps, and the SRAM's
-setup and its clock lead take 105 ps more. The output budget is therefore 350 ps.
+setup and its clock lead take 105 ps more. The output budget is therefore 350 ps. The read strobe also enables
+the SRAM's clock gate, whose latch closes ahead of the macro's clock pin by the gate and the buffer after it and
+needs about 70 ps of setup. That leaves the strobe about 20 ps of the estimate's margin, and on the routed top its
+tightest lane keeps 72.5 ps of slack at the gate at SS (Top power 2).
 
 The depth copy launches its read data 50 ps before the tile's mean clock arrival, and its data arrive at the tile's
 south edge 205 ps after the mean, with about 60 um of wire and no buffer. The tile registers them right after the

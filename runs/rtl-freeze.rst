@@ -28,6 +28,12 @@ Changes after the freeze
        logic is unchanged.
      - Flat timing 1: the constraints take the register's paths as false, which the assertion guards, with the
        planted fault ``tests/faults/lane_changes.patch``.
+   * - bd782a6
+     - Each SRAM wrapper gates its macro's clock with the macro's ``ce_in`` through ``rpc_clock_gate``, with
+       the test enable on ``scan_en``.
+     - Top power 1: the SRAM views charge their clock pin on every edge, 34.7 mW of the top's 262.4 mW in
+       cycles without an access. The review gave the design review's rows F to H. The commit message names the
+       change and not this reason, which stands here instead.
 
 A loop of the last tile's result outputs back to its east inputs in ``rpc_top`` was built and reviewed, and
 dropped before any commit (design review, row E).

@@ -485,8 +485,11 @@ def breakdown(args):
                     raise Failure(f"no activity for {name}/{pin}")
                 power = activity[f"{name}.{pin}"][0] * pins[base]["energy"] * 1e3
                 if pins[base]["clock"]:
+                    # Count the pin's edges beyond one a cycle with the enable high, so that a gated clock counts none
+                    edges = activity[f"{name}.{pin}"][0]
+                    enabled = enable[1] * activity[clock_ports[0]][0]
                     entry["clock"] += power
-                    entry["clock_disabled"] += power * (1.0 - enable[1])
+                    entry["clock_disabled"] += power * max(0.0, edges - enabled) / edges if edges else 0.0
                 elif pins[base]["bus"]:
                     entry["bus_view"] += power
                 else:
