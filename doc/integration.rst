@@ -16,12 +16,12 @@ it. Figures marked (estimate) rest on the SRAMs' typical-only abstract views.
 Outline and pins
 ================
 
-The die is 743.904 x 212.49 um, 158,072 um2 at a ratio of 3.501 (rpc_top-route-5,
-rpc_top-signoff-7), and the tile is 27.864 x 111.51 um (rpc_tile-route-3). The 16
+The die is 743.904 x 212.49 um, 158,072 um2 at a ratio of 3.501 (rpc_top-route-6,
+rpc_top-signoff-9), and the tile is 27.864 x 111.51 um (rpc_tile-route-3). The 16
 tiles stand in orientation R0 along the north core edge with tile 0 at the west, at
 a pitch of 37.464 um and with their lower edge at y = 99.600 um, so the tile row is
 589.82 um long (Top-level floorplan, sections Sizes and Macro placement). The
-channels between tiles measure 9.576 to 9.624 um (rpc_top-route-5). Signals use M1
+channels between tiles measure 9.576 to 9.624 um (rpc_top-route-6). Signals use M1
 to M7 in the top and M1 to M5 in the tile, and M8 and M9 carry power.
 
 The top's signal pins are on M5 at a pitch of 0.288 um, except ``clk``, which
@@ -76,14 +76,14 @@ specification, section Power grid and IR drop).
 ========================================  =====  =========================  ===============  ==================
 Level and power                           Share  VDD                        VSS              Run
 ========================================  =====  =========================  ===============  ==================
-``rpc_tile``, 5.16 mW                     0.5%   0.30% (2.1 mV)             0.30% (2.1 mV)   rpc_tile-signoff-5
-``rpc_top``, 262.4 mW (estimate)          2.0%   1.79% (12.5 mV)            1.88% (13.1 mV)  rpc_top-signoff-7
-Both levels added (estimate)              2.5%   2.10%                      2.18%            the two above
+``rpc_tile``, 5.13 mW                     0.5%   0.30% (2.1 mV)             0.30% (2.1 mV)   rpc_tile-signoff-7
+``rpc_top``, 226.8 mW (estimate)          2.0%   1.78% (12.5 mV)            1.87% (13.1 mV)  rpc_top-signoff-9
+Both levels added (estimate)              2.5%   2.08%                      2.17%            the two above
 ========================================  =====  =========================  ===============  ==================
 
 The block's 2.5% is counted from the feed points. The chip's grid must therefore
-hold the feed points at the nominal supply while the block draws 262.4 mW, which
-is about 0.57 mW for each VDD feed point (estimate). The chip's drop up to the
+hold the feed points at the nominal supply while the block draws 226.8 mW, which
+is about 0.49 mW for each VDD feed point (estimate). The chip's drop up to the
 feed points is outside the block's budget.
 
 Clocks
@@ -98,31 +98,31 @@ latency and have no hold check (Timing Budgets, section Top ports).
 ===============================================  =================  =================  ==============
 Figure                                           SS                 FF                 Target at SS
 ===============================================  =================  =================  ==============
-``clk`` pin to the tile clock pins               293.4 to 319.9 ps  170.4 to 190.6 ps  410 ps at most
+``clk`` pin to the tile clock pins               289.8 to 316.8 ps  168.6 to 189.6 ps  410 ps at most
 Tile clock pin to tile flops (rpc_tile-route-3)  211.5 to 222.3 ps  116.5 to 125.6 ps  180 to 240 ps
 Skew inside a tile (rpc_tile-route-3)            10.8 ps            9.1 ps             60 ps at most
-``clk`` pin to the core flops                    504.8 to 576.5 ps  286.2 to 325.7 ps  650 ps at most
-Skew over the 62,882 core flops                  71.7 ps            39.5 ps            120 ps at most
-``cfg_clk`` pin to its 143 flops                 142.5 to 145.7 ps  73.6 to 75.5 ps
+``clk`` pin to the core flops                    505.5 to 559.8 ps  287.8 to 333.3 ps  650 ps at most
+Skew over the 62,882 core flops                  54.3 ps            45.5 ps            120 ps at most
+``cfg_clk`` pin to its 143 flops                 147.3 to 150.9 ps  78.5 to 81.4 ps
 ===============================================  =================  =================  ==============
 
 The rows without a run come from the flat clock check (``make clock-top``) on
-rpc_top-route-5 in the whole run of rpc_top-signoff-7, which also gives the latency at each tile clock pin in ps:
+rpc_top-route-6 in the whole run of rpc_top-signoff-9, which also gives the latency at each tile clock pin in ps:
 
 ====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
 Lane  SS     FF     Lane  SS     FF     Lane  SS     FF     Lane  SS     FF
 ====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
-0     295.0  170.4  4     301.7  171.1  8     295.6  170.7  12    311.1  181.2
-1     296.2  171.5  5     301.5  171.0  9     295.3  170.5  13    310.0  176.3
-2     297.5  172.7  6     319.9  190.6  10    307.7  178.2  14    302.8  177.8
-3     293.4  170.9  7     319.6  190.3  11    309.7  180.0  15    302.9  177.9
+0     315.0  188.1  4     303.8  177.0  8     292.2  171.9  12    291.2  169.9
+1     313.5  186.7  5     302.5  175.8  9     290.9  170.8  13    289.8  168.6
+2     315.3  188.3  6     302.8  176.1  10    291.9  171.7  14    290.9  169.6
+3     316.8  189.6  7     304.3  177.4  11    293.4  173.0  15    292.1  170.6
 ====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
 
 Each tile Liberty view carries the tile's latency from ``clk`` to its flops
 (216.4 ps on the mean at SS on rpc_tile-route-3), so timing the top's netlist on
 the tile views balances the tile flops with the top's registers. The port budgets
-count from the register nearest the mean arrival at the top's registers, 529.0 ps
-at SS for ``clk`` in the flat clock check on rpc_top-route-5. Clock the chip's registers at the far end of each port at
+count from the register nearest the mean arrival at the top's registers, 540.1 ps
+at SS for ``clk`` in rpc_top-signoff-9. Clock the chip's registers at the far end of each port at
 about that time, or take the difference out of the chip's share of the budget.
 
 The tile's Liberty views that the hand-off holds are written with each gate input
@@ -194,7 +194,7 @@ The block has 35 chains, which shift at 100 MHz on both clocks with ``scan_en``
 high, each within one clock domain. The reset synchronizers, the stretchers and
 the two stages of each handshake synchronizer stay plain flops, and the clock
 gates' test enable is tied to ``scan_en`` (Top-level floorplan, section Scan). The
-scan shift simulation on rpc_top-route-5 (``make scan-shift`` in the whole run of rpc_top-signoff-7) gives
+scan shift simulation on rpc_top-route-6 (``make scan-shift`` in the whole run of rpc_top-signoff-9) gives
 these chains:
 
 =================================  ===========  ===========  ========
@@ -209,7 +209,7 @@ these chains:
 A chain inverts when it holds an odd number of inversions, because the scan flops
 shift through their inverted output. The scan pins are on the south edge,
 ``scan_en`` first and then ``scan_in[k]`` beside ``scan_out[k]``. In ``shift``,
-rpc_top-signoff-7 measured 503.3 ps of setup slack at SS and 5.5 ps of hold slack
+rpc_top-signoff-9 measured 385.7 ps of setup slack at SS and 5.0 ps of hold slack
 at FF. Only ``func`` and ``shift`` are constrained, so a capture cycle at the shift
 clock is not timed as a mode of its own.
 
@@ -218,7 +218,7 @@ Hand-off views
 
 ``make handoff`` builds these views into ``build/handoff/`` with a manifest of the
 files. The specification times setup at SS (0.63 V, 100 C) and hold at FF, sign-off
-checks both at SS, TT and FF (rpc_top-signoff-7), and power and drop are taken at
+checks both at SS, TT and FF (rpc_top-signoff-9), and power and drop are taken at
 TT with the workload's activity (rpc_tile-signoff-1).
 
 ==============  =================================  =============================================
@@ -252,23 +252,24 @@ macros. Each is an estimate.
   (Bridleway-RPC specification, section Search step, and Timing Budgets, section
   Tile ports).
 * The SRAM inputs need 50 ps of hold at each corner (Timing Budgets, section
-  Hold). Hold at FF passes by 5.5 ps over the whole top in rpc_top-signoff-7.
-* The depth copies lead their tile's flops by 30.3 ps on the mean at SS (8.9 to
-  48.9 ps) and 17.9 ps at FF, in the flat clock check on rpc_top-route-5.
-* The top's 262.4 mW include the SRAMs' Liberty power and the specification's
-  allowance of 3 mW for each depth copy and 1.5 mW for each color bank. The top's
+  Hold). Hold at FF passes by 5.0 ps over the whole top in rpc_top-signoff-9.
+* The depth copies lead their tile's flops by 18.3 ps on the mean at SS (-4.6 to
+  30.7 ps) and 12.4 ps at FF, in the flat clock check on rpc_top-route-6.
+* The top's 226.8 mW include the SRAMs' Liberty power and the specification's
+  allowance of 3 mW for each depth copy and 1.5 mW for each color bank. Each SRAM's
+  clock is gated by its chip enable, and the saving of that gating rests on the
+  SRAM views, which charge the clock pin on every edge (Top power 2). The top's
   drop, its sum with the tile's and the power at each feed point rest on it
-  (rpc_top-signoff-7).
+  (rpc_top-signoff-9).
 
 Open items
 ==========
 
-The whole run of commit bda10db gave SIGNOFF PASS for the tile (rpc_tile-signoff-6)
-and for the top (rpc_top-signoff-8), with the layouts of release 1.0, and every
-project check passed. Timing on the tile views agrees with flat timing within 10 ps
-on every tile pin at SS, TT and FF in both modes (within 5.6 ps; Flat timing 3).
+The whole run of commit ff88326 gave SIGNOFF PASS for the tile (rpc_tile-signoff-7)
+and for the top (rpc_top-signoff-9), and every project check passed. Timing on the
+tile views agrees with flat timing within 10 ps on every tile pin at SS, TT and FF in
+both modes, within 2.6 ps.
 
-The top's DRC found no marker in the 330 of 1,650 windows that each run draws, and
-five draws have covered 729 windows together (Top DRC 1); the rest of the die has
-not been checked at the top. The flat block's clock skew is 71.7 ps at SS against
-its 120 ps limit; Top clock 1 gives its cause.
+The top's DRC of release 1.2 has been run on 472 windows of 1,650 with
+no marker; the rest of the die has not been checked at the top. The flat block's
+clock skew is 54.3 ps at SS against its 120 ps limit (Top clock 2).

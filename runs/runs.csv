@@ -81,3 +81,13 @@ rpc_top-drc-seed6,rpc_top,drc,f45fc4c,-,-,-,-,-,-,-,DRC alone with --seed 6 on 3
 rpc_tile-release-2,rpc_tile,release,bda10db,10.9,0.0,5.0,0,0,1993,11948,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 28 checks in 13 min on 8 threads; record of 17 figures compared
 rpc_top-release-2,rpc_top,release,bda10db,14.6,0.0,5.5,0,0,9965,58832,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 31 checks in 68 min on 11 threads; record of 19 figures compared; DRC on the default 330 windows
 rpc_top-power-1,rpc_top,power,bda10db,-,-,-,-,-,-,-,"scripts/power_breakdown.py on rpc_top-signoff-8: 262.4 mW = 23.3 standard cells + 96.6 SRAM views + 60.0 SRAM allowance + 82.5 tile allowance; SRAM clock pins 91.1 mW, 34.7 of it while ce_in is low"
+rpc_top-route-6a,rpc_top,grt,69caa7b+,-2.4,-,0.1,-,-,85553,-,trial: SRAM clock gates and one set of tile views with release 1.1's tree settings; tree 623.0 to 639.8 ps at SS (tile pins to 402.7 ps); 10777 hold buffers at the tree and global route; not kept (Top clock 2)
+rpc_top-route-6b,rpc_top,grt,69caa7b+,16.9,-,5.3,-,-,84847,-,trial: as route-6a with clock gates upsized and a forced BUFx24 root and large trunk buffers; tree 540.4 to 565.9 ps; stopped in detailed routing when the forced root split placement B lopsided (Top clock 2)
+rpc_top-clock-2,rpc_top,cts,02fd998,-,-,-,-,-,-,-,"seven tree settings on three placements at the tree stage, then two routed; kept: clock gates upsized to ICGx4 and BUFx12f to BUFx24 on the trunk; latest register at SS 578.9 / 611.7 / 595.1 ps on placements A / B / C"
+rpc_top-route-6,rpc_top,route,02fd998,22.8,0.0,6.0,0,0,9812,55922,SRAM clock gates; one set of tile views; clock gates upsized; routed ECO report +22.8 ps setup; make clock-top: insertion 559.8 ps skew 54.3 ps tile pins 316.8 ps at SS; 5500 hold buffers; final DEF equal in the whole runs of 02fd998 and ff88326
+rpc_top-route-6d,rpc_top,route,02fd998+,11.1,0.0,5.4,0,-,-,-,"placement D: floorplan and placement with release 1.1's tile views on four threads, the rest as route-6; make clock-top: insertion 548.1 ps skew 40.7 ps tile pins 302.0 ps at SS, skew 29.0 ps at FF; data paths and sign-off not run"
+rpc_top-power-2,rpc_top,power,ff88326,-,-,-,-,-,-,-,"226.8 mW against 262.4: SRAM views 61.2 mW against 96.6; standard cells 23.4; allowances 142.1; clock network 8.09 mW against 7.66"
+rpc_top-signoff-9a,rpc_top,signoff,02fd998,27.9,0.0,5.0,0,0,9812,55922,"whole run stopped: both sign-offs passed (SIGNOFF PASS, 27 and 30 checks), then the timer check's planted fault rewrote the tile views with its timer settings and the top began to rebuild; mended in ff88326"
+rpc_tile-signoff-7,rpc_tile,signoff,ff88326,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; layout of rpc_tile-signoff-6 byte for byte; power 5.133 mW
+rpc_top-signoff-9,rpc_top,signoff,ff88326,27.9,0.0,5.0,0,0,9812,55922,make signoff from a fresh clone; SIGNOFF PASS; power 226.8 mW against the goal of 236.0; drop 1.78% and 1.87%; final DEF equal to rpc_top-route-6; make signoff: every step passed in 91 min
+rpc_top-drc-seed2b,rpc_top,drc,02fd998,-,-,-,-,0,-,-,DRC alone with --seed 2 on 3 threads on the layout of rpc_top-route-6; pass in 8159 s; with the default draw 472 of 1650 windows

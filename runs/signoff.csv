@@ -9,7 +9,7 @@ rpc_tile,excepted_endpoints,38
 rpc_tile,exceptions,4
 rpc_tile,hold_slack_ns,0.004976
 rpc_tile,period_ns,0.709
-rpc_tile,power_mw,5.1559
+rpc_tile,power_mw,5.13307
 rpc_tile,setup_slack_ns,0.010886
 rpc_tile,synth_cells,9874
 rpc_tile,timed_endpoints,12422
@@ -17,17 +17,17 @@ rpc_tile,wire_length_um,52859
 rpc_top,bench_lanes,16
 rpc_top,bench_pixel_layers,12544
 rpc_top,bench_stripe_cycles,12108
-rpc_top,cell_area_um2,9965.01
+rpc_top,cell_area_um2,9811.74
 rpc_top,core_area_um2,155497
 rpc_top,die_area_um2,158072
 rpc_top,excepted_endpoints,349
 rpc_top,exceptions,12
-rpc_top,hold_slack_ns,0.00547
+rpc_top,hold_slack_ns,0.004982
 rpc_top,max_delays_ns,4.709
 rpc_top,period_ns,0.709
-rpc_top,power_mw,262.425
-rpc_top,setup_slack_ns,0.014553
-rpc_top,synth_cells,38847
+rpc_top,power_mw,226.77
+rpc_top,setup_slack_ns,0.027886
+rpc_top,synth_cells,38898
 rpc_top,throughput_ratio,1.03601
-rpc_top,timed_endpoints,84265
-rpc_top,wire_length_um,1.01183e+06
+rpc_top,timed_endpoints,84313
+rpc_top,wire_length_um,1.03157e+06

@@ -1,0 +1,96 @@
+===========
+Release 1.2
+===========
+
+The candidate commit of release 1.2 is ff88326. Its whole run (``make signoff`` in a fresh clone with an empty
+build folder and an empty HOME, Tile sign-off 7 and Top sign-off 9) ended as follows:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record
+   SIGNOFF PASS rpc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   make signoff: every step passed
+
+The release runs (``signoff run ... --release``, one for each level, each with its own ``--out``) have not been
+run, so release 1.2 is not recorded as released. Release 1.1 (bda10db) stays the last release and stays
+buildable from its commit.
+
+A first whole run, of commit 02fd998, was stopped. Both of its sign-offs had passed, with the same figures as
+below, when the planted fault of the timer check (``make flat-timing-timer-broken``) set its timer settings as a
+variable of the make target. Make passes such a variable on to the target's prerequisites, so the tile views were
+written again with the joint-input model on, and since the top's layout now reads those views, the top began to
+be placed again. Commit ff88326 gives the settings to the one flat session of that check and changes nothing
+else. The final DEF of the top is the same in both whole runs and in the build folder where the layout was
+developed.
+
+What changed from release 1.1
+=============================
+
+* Each SRAM wrapper gates its macro's clock with the macro's chip enable (Top power 1, Top power 2, design
+  review rows F to H).
+* One set of tile views, timed as the sign-off timer times, serves the top's layout, sign-off, flat timing and
+  the hand-off. The top's layout stages key on the TT and FF views too.
+* The top's clock gates that drive registers are upsized to ICGx4 before the tree, and the tree's trunk uses
+  BUFx12f, BUFx16f and BUFx24 only (Top clock 2).
+* The top's sign-off settings carry a goal of at most 236.0 mW.
+* ``make power-breakdown-top`` and its planted fault.
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (bda10db)
+     - Release 1.2 candidate (ff88326)
+   * - Verdicts of the whole run
+     - SIGNOFF PASS, SIGNOFF PASS
+     - SIGNOFF PASS, SIGNOFF PASS
+   * - Top power at TT (estimate)
+     - 262.4 mW
+     - 226.8 mW
+   * - Tile power at TT
+     - 5.16 mW
+     - 5.13 mW
+   * - Top setup slack at SS, hold slack at FF
+     - +14.6 ps, +5.5 ps
+     - +27.9 ps, +5.0 ps
+   * - Tile setup slack at SS, hold slack at FF
+     - +10.9 ps, +5.0 ps
+     - +10.9 ps, +5.0 ps
+   * - Static drop of the top, VDD and VSS
+     - 1.79% and 1.88%
+     - 1.78% and 1.87%
+   * - Flat clock at SS: insertion, skew, tile pins
+     - 576.5 ps, 71.7 ps, 319.9 ps
+     - 559.8 ps, 54.3 ps, 316.8 ps
+   * - Flat timing against the views, largest difference
+     - 5.6 ps at SS, 1.7 at TT, 1.8 at FF
+     - 2.6 ps at SS, 1.6 at TT, 1.7 at FF
+   * - Timer check, largest difference on the sampled pins
+     - 0.87 ps on 185 pins
+     - 0.88 ps on 182 pins
+   * - Hold buffers, top and tile
+     - 11,297 and 886
+     - 5,500 and 886
+   * - Top cells placed, cell area
+     - 58,832, 9,965 um2
+     - 55,922, 9,812 um2
+   * - SLVT share, tile and top
+     - 11.2%, 6.4%
+     - 11.2%, 7.2%
+   * - Throughput ratio
+     - 1.036
+     - 1.036
+   * - Top DRC
+     - no marker, 729 of 1,650 windows in five draws
+     - no marker in the default draw and in seed 2, 472 of 1,650 windows together
+
+What stands open
+================
+
+* The release runs of both levels.
+* The tile's clock latency at SS keeps 17.7 ps, not 25 ps, below its upper limit of 240 ps (Top clock 2).
+* The top's DRC beyond the 472 windows drawn on this layout.
