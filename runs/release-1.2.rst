@@ -92,5 +92,6 @@ What stands open
 ================
 
 * The release runs of both levels.
-* The tile's clock latency at SS keeps 17.7 ps, not 25 ps, below its upper limit of 240 ps (Top clock 2).
+* The tile's clock latency at SS keeps 17.7 ps, not 25 ps, below its upper limit of 240 ps. Three attempts
+  missed (Tile clock tree 2); the row ``tile-latency-margin`` in the pending list carries it.
 * The top's DRC beyond the 472 windows drawn on this layout.

@@ -91,3 +91,7 @@ rpc_top-signoff-9a,rpc_top,signoff,02fd998,27.9,0.0,5.0,0,0,9812,55922,"whole ru
 rpc_tile-signoff-7,rpc_tile,signoff,ff88326,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; layout of rpc_tile-signoff-6 byte for byte; power 5.133 mW
 rpc_top-signoff-9,rpc_top,signoff,ff88326,27.9,0.0,5.0,0,0,9812,55922,make signoff from a fresh clone; SIGNOFF PASS; power 226.8 mW against the goal of 236.0; drop 1.78% and 1.87%; final DEF equal to rpc_top-route-6; make signoff: every step passed in 91 min
 rpc_top-drc-seed2b,rpc_top,drc,02fd998,-,-,-,-,0,-,-,DRC alone with --seed 2 on 3 threads on the layout of rpc_top-route-6; pass in 8159 s; with the default draw 472 of 1650 windows
+rpc_tile-cts-2a,rpc_tile,route,6b4c3f6+,8.1,0.0,5.8,0,-,-,-,"root buffer BUFx5 RVT in place of BUFx4 RVT; make clock-tile: 205.8 to 215.6 ps at SS (9.8 ps apart); 36 root cells and 18 root pairs estimated on the routed tile; not kept (Tile clock tree 2)"
+rpc_tile-cts-2b,rpc_tile,route,6b4c3f6+,-,-,-,-,-,-,-,tree builder bounded to 15 ps of skew with the BUFx5 root; six levels; 257.7 to 273.0 ps at SS; not kept (Tile clock tree 2)
+rpc_tile-cts-2c,rpc_tile,route,6b4c3f6+,-,-,-,-,-,-,-,"leaf slew 40 ps: 224.2 to 235.0 ps at SS; 60 ps: 204.3 to 215.7 ps; the tree builder's defaults: 213.5 to 227.7 ps; all with the BUFx5 root; not kept (Tile clock tree 2)"
+rpc_top-route-7a,rpc_top,route,6b4c3f6+,-,-,-,-,19,-,-,"top on the views of rpc_tile-cts-2a; the routed slew repair buffered 80 nets (48 on rpc_top-route-6) and its router left 19 violations on M6 over depth copy 6; stage stopped; not kept (Tile clock tree 2)"

@@ -87,8 +87,12 @@ Open:
 - The release runs (`--release`) of release 1.2 have not been run (section
   Release 1.2).
 - The tile's own clock latency at SS, 211.5 to 222.3 ps, is within its limits of
-  180 to 240 ps but 17.7 ps short of the upper one, not 25 ps. The tile was not
-  rebuilt in this release (Top clock 2).
+  180 to 240 ps but 17.7 ps short of the upper one, not 25 ps. Three attempts
+  missed (another root buffer, a tighter skew bound, other leaf slews): every
+  tree spreads the flops by 9.3 ps or more, and the window with 25 ps in hand at
+  both ends is 10 ps wide. The best tile built held 24.4 and 25.8 ps, and its top
+  did not route clean, so the tile of release 1.1 stays (Tile clock tree 2; row
+  `tile-latency-margin` in `signoff/pending`).
 - The top's DRC on the new layout covers 472 of 1,650 windows (the default draw and
   seed 2), with no marker. Release 1.1's 729 windows were drawn on another layout.
 - The saving on the SRAM clocks rests on their abstract views. Minimum input
