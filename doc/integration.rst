@@ -17,7 +17,7 @@ Outline and pins
 ================
 
 The die is 743.904 x 212.49 um, 158,072 um2 at a ratio of 3.501 (rpc_top-route-6,
-rpc_top-signoff-9), and the tile is 27.864 x 111.51 um (rpc_tile-route-3). The 16
+rpc_top-signoff-10), and the tile is 27.864 x 111.51 um (rpc_tile-route-3). The 16
 tiles stand in orientation R0 along the north core edge with tile 0 at the west, at
 a pitch of 37.464 um and with their lower edge at y = 99.600 um, so the tile row is
 589.82 um long (Top-level floorplan, sections Sizes and Macro placement). The
@@ -76,8 +76,8 @@ specification, section Power grid and IR drop).
 ========================================  =====  =========================  ===============  ==================
 Level and power                           Share  VDD                        VSS              Run
 ========================================  =====  =========================  ===============  ==================
-``rpc_tile``, 5.13 mW                     0.5%   0.30% (2.1 mV)             0.30% (2.1 mV)   rpc_tile-signoff-7
-``rpc_top``, 226.8 mW (estimate)          2.0%   1.78% (12.5 mV)            1.87% (13.1 mV)  rpc_top-signoff-9
+``rpc_tile``, 5.13 mW                     0.5%   0.30% (2.1 mV)             0.30% (2.1 mV)   rpc_tile-signoff-8
+``rpc_top``, 226.8 mW (estimate)          2.0%   1.78% (12.5 mV)            1.87% (13.1 mV)  rpc_top-signoff-10
 Both levels added (estimate)              2.5%   2.08%                      2.17%            the two above
 ========================================  =====  =========================  ===============  ==================
 
@@ -107,7 +107,7 @@ Skew over the 62,882 core flops                  54.3 ps            45.5 ps     
 ===============================================  =================  =================  ==============
 
 The rows without a run come from the flat clock check (``make clock-top``) on
-rpc_top-route-6 in the whole run of rpc_top-signoff-9, which also gives the latency at each tile clock pin in ps:
+rpc_top-route-6 in the whole run of rpc_top-signoff-10, which also gives the latency at each tile clock pin in ps:
 
 ====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
 Lane  SS     FF     Lane  SS     FF     Lane  SS     FF     Lane  SS     FF
@@ -122,7 +122,7 @@ Each tile Liberty view carries the tile's latency from ``clk`` to its flops
 (216.4 ps on the mean at SS on rpc_tile-route-3), so timing the top's netlist on
 the tile views balances the tile flops with the top's registers. The port budgets
 count from the register nearest the mean arrival at the top's registers, 540.1 ps
-at SS for ``clk`` in rpc_top-signoff-9. Clock the chip's registers at the far end of each port at
+at SS for ``clk`` in rpc_top-signoff-10. Clock the chip's registers at the far end of each port at
 about that time, or take the difference out of the chip's share of the budget.
 
 The tile's Liberty views that the hand-off holds are written with each gate input
@@ -194,7 +194,7 @@ The block has 35 chains, which shift at 100 MHz on both clocks with ``scan_en``
 high, each within one clock domain. The reset synchronizers, the stretchers and
 the two stages of each handshake synchronizer stay plain flops, and the clock
 gates' test enable is tied to ``scan_en`` (Top-level floorplan, section Scan). The
-scan shift simulation on rpc_top-route-6 (``make scan-shift`` in the whole run of rpc_top-signoff-9) gives
+scan shift simulation on rpc_top-route-6 (``make scan-shift`` in the whole run of rpc_top-signoff-10) gives
 these chains:
 
 =================================  ===========  ===========  ========
@@ -209,7 +209,7 @@ these chains:
 A chain inverts when it holds an odd number of inversions, because the scan flops
 shift through their inverted output. The scan pins are on the south edge,
 ``scan_en`` first and then ``scan_in[k]`` beside ``scan_out[k]``. In ``shift``,
-rpc_top-signoff-9 measured 385.7 ps of setup slack at SS and 5.0 ps of hold slack
+rpc_top-signoff-10 measured 385.7 ps of setup slack at SS and 5.0 ps of hold slack
 at FF. Only ``func`` and ``shift`` are constrained, so a capture cycle at the shift
 clock is not timed as a mode of its own.
 
@@ -218,7 +218,7 @@ Hand-off views
 
 ``make handoff`` builds these views into ``build/handoff/`` with a manifest of the
 files. The specification times setup at SS (0.63 V, 100 C) and hold at FF, sign-off
-checks both at SS, TT and FF (rpc_top-signoff-9), and power and drop are taken at
+checks both at SS, TT and FF (rpc_top-signoff-10), and power and drop are taken at
 TT with the workload's activity (rpc_tile-signoff-1).
 
 ==============  =================================  =============================================
@@ -252,7 +252,7 @@ macros. Each is an estimate.
   (Bridleway-RPC specification, section Search step, and Timing Budgets, section
   Tile ports).
 * The SRAM inputs need 50 ps of hold at each corner (Timing Budgets, section
-  Hold). Hold at FF passes by 5.0 ps over the whole top in rpc_top-signoff-9.
+  Hold). Hold at FF passes by 5.0 ps over the whole top in rpc_top-signoff-10.
 * The depth copies lead their tile's flops by 18.3 ps on the mean at SS (-4.6 to
   30.7 ps) and 12.4 ps at FF, in the flat clock check on rpc_top-route-6.
 * The top's 226.8 mW include the SRAMs' Liberty power and the specification's
@@ -260,13 +260,13 @@ macros. Each is an estimate.
   clock is gated by its chip enable, and the saving of that gating rests on the
   SRAM views, which charge the clock pin on every edge (Top power 2). The top's
   drop, its sum with the tile's and the power at each feed point rest on it
-  (rpc_top-signoff-9).
+  (rpc_top-signoff-10).
 
 Open items
 ==========
 
-The whole run of commit ff88326 gave SIGNOFF PASS for the tile (rpc_tile-signoff-7)
-and for the top (rpc_top-signoff-9), and every project check passed. Timing on the
+The whole run of commit 2435187, the release commit of release 1.2, gave SIGNOFF PASS for the tile (rpc_tile-signoff-8)
+and for the top (rpc_top-signoff-10), and every project check passed. Timing on the
 tile views agrees with flat timing within 10 ps on every tile pin at SS, TT and FF in
 both modes, within 2.6 ps.
 

@@ -2,8 +2,9 @@
 Release 1.2
 ===========
 
-The candidate commit of release 1.2 is ff88326. Its whole run (``make signoff`` in a fresh clone with an empty
-build folder and an empty HOME, Tile sign-off 7 and Top sign-off 9) ended as follows:
+The release commit is 2435187. Its whole run (``make signoff`` in a fresh clone with an empty build folder and
+an empty HOME, Tile sign-off 8 and Top sign-off 10, 44 minutes on twelve threads) and the two release runs after
+it, in the same clone, ended as follows:
 
 .. code-block:: text
 
@@ -12,17 +13,30 @@ build folder and an empty HOME, Tile sign-off 7 and Top sign-off 9) ended as fol
    SIGNOFF PASS rpc_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
    make signoff: every step passed
 
-The release runs (``signoff run ... --release``, one for each level, each with its own ``--out``) have not been
-run, so release 1.2 is not recorded as released. Release 1.1 (bda10db) stays the last release and stays
-buildable from its commit.
+   signoff run signoff/rpc_tile.toml --release -j 8 --out build/release-tile
+   SIGNOFF PASS rpc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   signoff run signoff/rpc_top.toml --release -j 11 --out build/release-top
+   SIGNOFF PASS rpc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both levels pass their sign-off and their release bars, and every check of ``make signoff`` passed. The pending
+list holds one row of the project's own, ``tile-latency-margin``: the tile's clock latency keeps 17.7 ps, not the
+25 ps that this release aimed at, under its upper limit (Tile clock tree 2). Release 1.2 is signed off as far as
+the checks reach: the top's DRC is sampled, and the windows that its draws have not reached are unchecked at the
+top (section What stands open).
+
+Commit 2435187 differs from ff88326 in records, documents, two pictures, the power breakdown script (Top power
+2) and the pending list; no input of either layout changed. The whole run of ff88326
+(Tile sign-off 7 and Top sign-off 9, 91 minutes on twelve threads on an earlier machine) and a whole run of
+6b4c3f6 (44 minutes) built the same layouts: the final DEFs of both levels are equal in all three runs and in
+the build folder where the layout was developed, and the three records are equal.
 
 A first whole run, of commit 02fd998, was stopped. Both of its sign-offs had passed, with the same figures as
 below, when the planted fault of the timer check (``make flat-timing-timer-broken``) set its timer settings as a
 variable of the make target. Make passes such a variable on to the target's prerequisites, so the tile views were
 written again with the joint-input model on, and since the top's layout now reads those views, the top began to
 be placed again. Commit ff88326 gives the settings to the one flat session of that check and changes nothing
-else. The final DEF of the top is the same in both whole runs and in the build folder where the layout was
-developed.
+else.
 
 What changed from release 1.1
 =============================
@@ -36,6 +50,17 @@ What changed from release 1.1
 * The top's sign-off settings carry a goal of at most 236.0 mW.
 * ``make power-breakdown-top`` and its planted fault.
 
+Release runs
+============
+
+``runs/release-1.2-tile.txt`` and ``runs/release-1.2-top.txt`` hold their check lines as printed. The release
+runs judge the routed databases that the whole run built, against the release bars, and compare their figures
+with the record that the whole run wrote into ``runs/signoff.csv`` (the same figures as the whole run of
+ff88326). The tile's release run passed every check in 5 minutes on eight threads, its record comparison of 17
+figures included. The top's release run passed every check in 27 minutes on eleven threads, its
+record comparison of 19 figures included; its figures equal those of Top sign-off 10. Its DRC drew the same 330
+windows as the whole run's default draw and found no marker outside the stock rules.
+
 Before and after
 ================
 
@@ -44,7 +69,7 @@ Before and after
 
    * - Figure
      - Release 1.1 (bda10db)
-     - Release 1.2 candidate (ff88326)
+     - Release 1.2 (2435187)
    * - Verdicts of the whole run
      - SIGNOFF PASS, SIGNOFF PASS
      - SIGNOFF PASS, SIGNOFF PASS
@@ -91,7 +116,6 @@ Before and after
 What stands open
 ================
 
-* The release runs of both levels.
 * The tile's clock latency at SS keeps 17.7 ps, not 25 ps, below its upper limit of 240 ps. Three attempts
   missed (Tile clock tree 2); the row ``tile-latency-margin`` in the pending list carries it.
 * The top's DRC beyond the 472 windows drawn on this layout.

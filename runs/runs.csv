@@ -95,3 +95,9 @@ rpc_tile-cts-2a,rpc_tile,route,6b4c3f6+,8.1,0.0,5.8,0,-,-,-,"root buffer BUFx5 R
 rpc_tile-cts-2b,rpc_tile,route,6b4c3f6+,-,-,-,-,-,-,-,tree builder bounded to 15 ps of skew with the BUFx5 root; six levels; 257.7 to 273.0 ps at SS; not kept (Tile clock tree 2)
 rpc_tile-cts-2c,rpc_tile,route,6b4c3f6+,-,-,-,-,-,-,-,"leaf slew 40 ps: 224.2 to 235.0 ps at SS; 60 ps: 204.3 to 215.7 ps; the tree builder's defaults: 213.5 to 227.7 ps; all with the BUFx5 root; not kept (Tile clock tree 2)"
 rpc_top-route-7a,rpc_top,route,6b4c3f6+,-,-,-,-,19,-,-,"top on the views of rpc_tile-cts-2a; the routed slew repair buffered 80 nets (48 on rpc_top-route-6) and its router left 19 violations on M6 over depth copy 6; stage stopped; not kept (Tile clock tree 2)"
+rpc_top-signoff-9b,rpc_top,signoff,6b4c3f6,27.9,0.0,5.0,0,0,9812,55922,make signoff from a fresh clone on a new machine; SIGNOFF PASS at both levels; every step passed in 44 min on 12 threads; final DEFs of both levels and the record equal to rpc_top-signoff-9
+rpc_tile-signoff-8,rpc_tile,signoff,2435187,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; layout and figures of rpc_tile-signoff-7
+rpc_top-signoff-10,rpc_top,signoff,2435187,27.9,0.0,5.0,0,0,9812,55922,make signoff from a fresh clone; SIGNOFF PASS; layout and figures of rpc_top-signoff-9; make signoff: every step passed in 44 min on 12 threads
+rpc_tile-release-3,rpc_tile,release,2435187,10.9,0.0,5.0,0,0,1993,11948,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 28 checks in 5 min on 8 threads; record of 17 figures compared
+rpc_top-release-3,rpc_top,release,2435187,27.9,0.0,5.0,0,0,9812,55922,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 31 checks in 27 min on 11 threads; record of 19 figures compared; DRC on the default 330 windows
+rpc_top-drc-seed3,rpc_top,drc,6b4c3f6,-,-,-,-,0,-,-,DRC alone with --seed 3 on 3 threads on the layout of rpc_top-route-6; pass in 3512 s; with the default draw 478 of 1650 windows

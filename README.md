@@ -11,8 +11,8 @@ crossbar, the reorder buffer, the output stream and the register port.
 
 ![Floorplan of the routed top](runs/rpc_top-floorplan.png)
 
-The picture shows the routed top of Top route 6, as built by the whole run of
-commit ff88326, drawn by `make picture-floorplan-top`
+The picture shows the routed top of Top route 6, as built by the whole runs of
+commits ff88326 and 2435187 (the same layout byte for byte), drawn by `make picture-floorplan-top`
 (`scripts/floorplan_picture.py`) with the signal routing hidden: the tile row
 along the north edge, the depth copies and the stacked pairs of color banks along
 the south edge, and the top's own cells, with the control logic at the west end
@@ -21,46 +21,50 @@ and the top-logic channel between the rows. `runs/rpc_top-route.png` and
 
 ## Targets and results
 
-Every figure below comes from the whole run of commit ff88326: `make signoff` in a
-fresh clone with an empty build folder (Tile sign-off 7, Top sign-off 9, and the
-project's checks of that run), unless another run is named. The tile's layout is
-that of release 1.1 byte for byte. `runs/runs.csv` lists every run and
+Every figure below comes from the whole run of commit 2435187, the release commit
+of release 1.2: `make signoff` in a fresh clone with an empty build folder (Tile
+sign-off 8, Top sign-off 10, and the project's checks of that run), unless another
+run is named. Its layouts and recorded figures equal those of the whole run of
+ff88326 (Tile sign-off 7, Top sign-off 9). The tile's layout is that of release 1.1
+byte for byte. `runs/runs.csv` lists every run and
 `runs/signoff.csv` holds the recorded sign-off figures. Figures that rest on the
 abstract SRAM views (delays, hold, power) are estimates.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, every check | rpc_tile-signoff-7 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, every check | rpc_top-signoff-9 |
-| Top power at TT on the workload | at most 236.0 mW (goal) | 226.8 mW (estimate), 262.4 mW in release 1.1 | rpc_top-signoff-9, Top power 2 |
-| Throughput over the workload window | at least 1.0 pixel-layer a cycle at 16 lanes | 1.036 | rpc_top-signoff-9 |
-| Testbench runs on the RTL | every run passes | 15 of 15 at the top in Verilator | rpc_top-signoff-9 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, every check | rpc_tile-signoff-8 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, every check | rpc_top-signoff-10 |
+| Top power at TT on the workload | at most 236.0 mW (goal) | 226.8 mW (estimate), 262.4 mW in release 1.1 | rpc_top-signoff-10, Top power 2 |
+| Throughput over the workload window | at least 1.0 pixel-layer a cycle at 16 lanes | 1.036 | rpc_top-signoff-10 |
+| Testbench runs on the RTL | every run passes | 15 of 15 at the top in Verilator | rpc_top-signoff-10 |
 | Four-state reset simulation | no control output unknown after reset | passes, and fails on a planted unreset `out_valid` | `make reset-x`, `make reset-x-broken` |
-| Mutants | 26 of 30 and 14 of 20 caught | tile 30 of 30; top 29 of 30, and the survivor in `u_source.stripe_q` is proved to change no output (`make proof-stripe-mutant`, `formal/README.rst`); control 20 of 20 at both | rpc_tile-signoff-7, rpc_top-signoff-9 |
-| Tile routed slack | not negative | setup +10.9 ps at SS, hold +5.0 ps at FF | rpc_tile-signoff-7 |
-| Top routed slack | not negative | setup +27.9 ps at SS, hold +5.0 ps at FF, in both modes | rpc_top-signoff-9 |
+| Mutants | 26 of 30 and 14 of 20 caught | tile 30 of 30; top 29 of 30, and the survivor in `u_source.stripe_q` is proved to change no output (`make proof-stripe-mutant`, `formal/README.rst`); control 20 of 20 at both | rpc_tile-signoff-8, rpc_top-signoff-10 |
+| Tile routed slack | not negative | setup +10.9 ps at SS, hold +5.0 ps at FF | rpc_tile-signoff-8 |
+| Top routed slack | not negative | setup +27.9 ps at SS, hold +5.0 ps at FF, in both modes | rpc_top-signoff-10 |
 | Tile clock latency and skew at SS | 180 to 240 ps, 60 ps | 211.5 to 222.3 ps, 10.8 ps (9.1 ps at FF) | `make clock-tile` |
 | Clock of the flat block at SS | insertion at most 650 ps, skew at most 120 ps, tile pins by 410 ps | 559.8 ps, 54.3 ps (45.5 ps at FF), 316.8 ps | `make clock-top`, Top clock 2 |
-| Static drop, tile | 0.5% | 0.30% on VDD and VSS at 5.13 mW | rpc_tile-signoff-7 |
-| Static drop, top | 2.0% | 1.78% on VDD, 1.87% on VSS, at 226.8 mW (estimate) | rpc_top-signoff-9 |
+| Static drop, tile | 0.5% | 0.30% on VDD and VSS at 5.13 mW | rpc_tile-signoff-8 |
+| Static drop, top | 2.0% | 1.78% on VDD, 1.87% on VSS, at 226.8 mW (estimate) | rpc_top-signoff-10 |
 | Static drop, both levels | 2.5% | 2.08% on VDD, 2.17% on VSS (estimate) | both above, `make check-targets` |
 | Tile utilization and shape | 68%, 1:4 | 68.4%, 27.864 x 111.51 um (1:4.0) | `make check-targets` |
-| Die area goals | tile 3,150 um2, top 158,100 um2 | 3,107.1 um2 and 158,072 um2 | rpc_tile-signoff-7, rpc_top-signoff-9 |
+| Die area goals | tile 3,150 um2, top 158,100 um2 | 3,107.1 um2 and 158,072 um2 | rpc_tile-signoff-8, rpc_top-signoff-10 |
 | Strip ratio and tile channels | 3.5:1, at most 10 um | 743.904 x 212.49 um (3.501), 9.576 to 9.624 um | `make check-targets` |
 | SLVT share | at most 25% at each level | tile 11.2%, top 7.2% | `make check-targets` |
 | Flat timing against the tile views | within 10 ps on every tile pin at every corner | functional and shift mode within 2.6 ps at SS, 1.6 ps at TT and 1.7 ps at FF; the router's flat session equals OpenROAD's timer within 0.88 ps on 182 sampled pins at SS | `make flat-timing`, `make flat-timing-timer` |
 | Scan shift through every chain | every chain | 35 of 35 chains; a cut chain fails | `make scan-shift`, `make scan-shift-broken` |
 | Equivalence with the RTL | proved | routed tile and routed top equivalent | `make equiv-tile`, `make equiv-top` |
 | Hold buffers | by cause | top 5,500 (11,297 in release 1.1), tile 886 | `make hold-buffers-top`, Top power 2 |
-| DRC | no marker | tile: no marker in its 36 windows, the whole die; top: no marker in the default draw and in seed 2 on this layout, 472 of 1,650 windows together (28.6%) | rpc_tile-signoff-7, rpc_top-signoff-9 |
+| DRC | no marker | tile: no marker in its 36 windows, the whole die; top: no marker in the default draw and in seed 2 on this layout, 472 of 1,650 windows together (28.6%) | rpc_tile-signoff-8, rpc_top-signoff-10 |
 
 ## What is closed and what is open
 
-The whole run of commit ff88326 (`make signoff` in a fresh clone with an empty
-build folder, 91 minutes on twelve threads) gave SIGNOFF PASS for the tile and for
-the top and ended with `make signoff: every step passed`. The power goal of
-236.0 mW is met. The release runs have not been run, so release 1.2 is not yet
-recorded as released, and release 1.1 stays the last release.
+Release 1.2 is signed off at commit 2435187. Its whole run (`make signoff` in a
+fresh clone with an empty build folder, 44 minutes on twelve threads) gave SIGNOFF
+PASS for the tile and for the top and ended with `make signoff: every step
+passed`, and both release runs after it gave SIGNOFF PASS (section Release 1.2).
+The power goal of 236.0 mW is met. One aim of this release is missed and stands in
+`signoff/pending` as a row of the project's own: the tile's clock latency keeps
+17.7 ps, not 25 ps, under its upper limit (below).
 
 Closed:
 
@@ -84,8 +88,6 @@ Closed:
 
 Open:
 
-- The release runs (`--release`) of release 1.2 have not been run (section
-  Release 1.2).
 - The tile's own clock latency at SS, 211.5 to 222.3 ps, is within its limits of
   180 to 240 ps but 17.7 ps short of the upper one, not 25 ps. Three attempts
   missed (another root buffer, a tighter skew bound, other leaf slews): every
@@ -102,17 +104,24 @@ Open:
 - The sign-off timer reads up to 15 ps more hold slack than the router's model on
   the credit hops between tiles, whose gates take one net on two inputs; those
   slacks are about 200 ps (Flat timing 3).
+- The top's routed slew repair did not close its route on the views of another
+  tile (the BUFx5 root of Tile clock tree 2): it buffered 80 nets over depth copy
+  6 and the router left 19 violations on M6, where the release layout needed 48
+  buffers and routed clean. The stage stops on such a route rather than passing
+  it on, but it does not yet go on routing from the wires that it left.
 
 ## Release 1.2
 
-The candidate commit is ff88326. In a fresh clone with an empty build folder, its
-whole run gave SIGNOFF PASS at both levels and `make signoff: every step passed` (91 minutes on twelve threads). The release runs,
-`signoff run signoff/rpc_tile.toml --release` and `signoff run
-signoff/rpc_top.toml --release`, have not been run yet, so release 1.2 is not
-recorded. `runs/release-1.2.rst` compares the whole run with release 1.1. A first
-whole run of commit 02fd998 was stopped after both sign-offs had passed, because
-the planted fault of the timer check rebuilt the top on other tile views; ff88326
-mends that and changes nothing else.
+The release commit of release 1.2 is 2435187 (`runs/release-1.2.rst`). In a fresh
+clone with an empty build folder and an empty HOME, its whole run gave SIGNOFF PASS
+at both levels and `make signoff: every step passed` in 44 minutes on twelve
+threads, and the release runs after it, in the same clone, gave SIGNOFF PASS for
+the tile (28 checks, 5 minutes on eight threads) and for the top (31 checks, 27 minutes on eleven threads),
+each comparing its figures with the record. The whole run of ff88326, on an earlier
+machine, built the same layouts and record. `runs/release-1.2.rst` compares release
+1.2 with release 1.1. A first whole run of commit 02fd998 was stopped after both
+sign-offs had passed, because the planted fault of the timer check rebuilt the top
+on other tile views; ff88326 mends that and changes nothing else.
 
 To rebuild from a clean checkout, with the tools below installed and `FLOW_HOME`
 naming the flow scripts (pass it explicitly under `env -i`):
@@ -171,8 +180,8 @@ scan shift and the reset simulation, each with its failing case, the comparison 
 flat timing with OpenROAD's timer and its failing case, equivalence, the hold buffer
 census, the hand-off collection (first, before anything is recorded), the floorplan
 picture and the mutant proof with its failing case. Add `SIGNOFF_FLAGS=--record` to
-write the figures into `runs/signoff.csv`. The whole run of commit ff88326 took 91
-minutes on twelve threads, about 13 of them in OpenROAD's timer on one thread. `make handoff` builds
+write the figures into `runs/signoff.csv`. The whole run of commit 2435187 took 44
+minutes on twelve threads, about 7 of them in OpenROAD's timer on one thread. `make handoff` builds
 both levels and collects every view that integration receives into
 `build/handoff/`; `doc/integration.rst` describes them.
 
