@@ -270,6 +270,6 @@ and for the top (rpc_top-signoff-10), and every project check passed. Timing on 
 tile views agrees with flat timing within 10 ps on every tile pin at SS, TT and FF in
 both modes, within 2.6 ps.
 
-The top's DRC of release 1.2 has been run on 472 windows of 1,650 with
+The top's DRC of release 1.2 has been run on 876 windows of 1,650 (seven draws) with
 no marker; the rest of the die has not been checked at the top. The flat block's
 clock skew is 54.3 ps at SS against its 120 ps limit (Top clock 2).

@@ -111,11 +111,12 @@ Before and after
      - 1.036
    * - Top DRC
      - no marker, 729 of 1,650 windows in five draws
-     - no marker in the default draw and in seed 2, 472 of 1,650 windows together
+     - no marker in the default draw and in seeds 2 to 7, 876 of 1,650 windows together
 
 What stands open
 ================
 
 * The tile's clock latency at SS keeps 17.7 ps, not 25 ps, below its upper limit of 240 ps. Three attempts
   missed (Tile clock tree 2); the row ``tile-latency-margin`` in the pending list carries it.
-* The top's DRC beyond the 472 windows drawn on this layout.
+* The top's DRC beyond the 876 windows drawn on this layout (774 windows unchecked at the top);
+  ``runs/rpc_top-drc-route6.txt`` maps the drawn windows.

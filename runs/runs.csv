@@ -90,7 +90,7 @@ rpc_top-power-2,rpc_top,power,ff88326,-,-,-,-,-,-,-,"226.8 mW against 262.4: SRA
 rpc_top-signoff-9a,rpc_top,signoff,02fd998,27.9,0.0,5.0,0,0,9812,55922,"whole run stopped: both sign-offs passed (SIGNOFF PASS, 27 and 30 checks), then the timer check's planted fault rewrote the tile views with its timer settings and the top began to rebuild; mended in ff88326"
 rpc_tile-signoff-7,rpc_tile,signoff,ff88326,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; layout of rpc_tile-signoff-6 byte for byte; power 5.133 mW
 rpc_top-signoff-9,rpc_top,signoff,ff88326,27.9,0.0,5.0,0,0,9812,55922,make signoff from a fresh clone; SIGNOFF PASS; power 226.8 mW against the goal of 236.0; drop 1.78% and 1.87%; final DEF equal to rpc_top-route-6; make signoff: every step passed in 91 min
-rpc_top-drc-seed2b,rpc_top,drc,02fd998,-,-,-,-,0,-,-,DRC alone with --seed 2 on 3 threads on the layout of rpc_top-route-6; pass in 8159 s; with the default draw 472 of 1650 windows
+rpc_top-drc-route6-seed2,rpc_top,drc,02fd998,-,-,-,-,0,-,-,DRC alone with --seed 2 on 3 threads on the layout of rpc_top-route-6; pass in 8159 s; with the default draw 472 of 1650 windows
 rpc_tile-cts-2a,rpc_tile,route,6b4c3f6+,8.1,0.0,5.8,0,-,-,-,"root buffer BUFx5 RVT in place of BUFx4 RVT; make clock-tile: 205.8 to 215.6 ps at SS (9.8 ps apart); 36 root cells and 18 root pairs estimated on the routed tile; not kept (Tile clock tree 2)"
 rpc_tile-cts-2b,rpc_tile,route,6b4c3f6+,-,-,-,-,-,-,-,tree builder bounded to 15 ps of skew with the BUFx5 root; six levels; 257.7 to 273.0 ps at SS; not kept (Tile clock tree 2)
 rpc_tile-cts-2c,rpc_tile,route,6b4c3f6+,-,-,-,-,-,-,-,"leaf slew 40 ps: 224.2 to 235.0 ps at SS; 60 ps: 204.3 to 215.7 ps; the tree builder's defaults: 213.5 to 227.7 ps; all with the BUFx5 root; not kept (Tile clock tree 2)"
@@ -100,4 +100,9 @@ rpc_tile-signoff-8,rpc_tile,signoff,2435187,10.9,0.0,5.0,0,0,1993,11948,make sig
 rpc_top-signoff-10,rpc_top,signoff,2435187,27.9,0.0,5.0,0,0,9812,55922,make signoff from a fresh clone; SIGNOFF PASS; layout and figures of rpc_top-signoff-9; make signoff: every step passed in 44 min on 12 threads
 rpc_tile-release-3,rpc_tile,release,2435187,10.9,0.0,5.0,0,0,1993,11948,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 28 checks in 5 min on 8 threads; record of 17 figures compared
 rpc_top-release-3,rpc_top,release,2435187,27.9,0.0,5.0,0,0,9812,55922,signoff run --release after the whole run of the same clone; SIGNOFF PASS with 31 checks in 27 min on 11 threads; record of 19 figures compared; DRC on the default 330 windows
-rpc_top-drc-seed3,rpc_top,drc,6b4c3f6,-,-,-,-,0,-,-,DRC alone with --seed 3 on 3 threads on the layout of rpc_top-route-6; pass in 3512 s; with the default draw 478 of 1650 windows
+rpc_top-drc-route6-seed3,rpc_top,drc,6b4c3f6,-,-,-,-,0,-,-,DRC alone with --seed 3 on 3 threads on the layout of rpc_top-route-6; pass in 3512 s; with the default draw 478 of 1650 windows
+rpc_top-drc-route6-seed2b,rpc_top,drc,6b4c3f6,-,-,-,-,0,-,-,DRC alone with --seed 2 on 3 threads on the layout of rpc_top-route-6 again on a new machine; pass in 3527 s; the same 142 windows beyond the default draw as rpc_top-drc-route6-seed2
+rpc_top-drc-route6-seed4,rpc_top,drc,6b4c3f6,-,-,-,-,0,-,-,DRC alone with --seed 4 on 3 threads on the layout of rpc_top-route-6; pass in 3398 s; 96 windows not drawn before
+rpc_top-drc-route6-seed5,rpc_top,drc,6b4c3f6,-,-,-,-,0,-,-,DRC alone with --seed 5 on 3 threads on the layout of rpc_top-route-6; pass in 3376 s; 62 windows not drawn before
+rpc_top-drc-route6-seed6,rpc_top,drc,6b4c3f6,-,-,-,-,0,-,-,DRC alone with --seed 6 on 3 threads on the layout of rpc_top-route-6; pass in 3453 s; 73 windows not drawn before
+rpc_top-drc-route6-seed7,rpc_top,drc,6b4c3f6,-,-,-,-,0,-,-,DRC alone with --seed 7 on 3 threads on the layout of rpc_top-route-6; pass in 3362 s; 69 windows not drawn before; with the default draw and seeds 2 to 6: 876 of 1650 windows (scripts/drc_windows.py)

@@ -54,7 +54,7 @@ abstract SRAM views (delays, hold, power) are estimates.
 | Scan shift through every chain | every chain | 35 of 35 chains; a cut chain fails | `make scan-shift`, `make scan-shift-broken` |
 | Equivalence with the RTL | proved | routed tile and routed top equivalent | `make equiv-tile`, `make equiv-top` |
 | Hold buffers | by cause | top 5,500 (11,297 in release 1.1), tile 886 | `make hold-buffers-top`, Top power 2 |
-| DRC | no marker | tile: no marker in its 36 windows, the whole die; top: no marker in the default draw and in seed 2 on this layout, 472 of 1,650 windows together (28.6%) | rpc_tile-signoff-8, rpc_top-signoff-10 |
+| DRC | no marker | tile: no marker in its 36 windows, the whole die; top: no marker in the default draw and in seeds 2 to 7 on this layout, 876 of 1,650 windows together (53.1%) | rpc_tile-signoff-8, rpc_top-signoff-10, rpc_top-drc-route6-seed2 to rpc_top-drc-route6-seed7 |
 
 ## What is closed and what is open
 
@@ -74,8 +74,9 @@ Closed:
   view and its allowance, and the SRAM views charge their clock pin on every edge,
   34.7 mW of it in cycles without an access. Each SRAM wrapper now gates its
   macro's clock with the macro's chip enable, which took the SRAM views from 96.6
-  to 61.2 mW (Top power 2). The saving rests on those views. The change was
-  reviewed against the specification (design review, rows F to H).
+  to 61.2 mW (Top power 2). The saving rests on those views. A reading of the
+  change against the requirements and the specification gave design review rows F
+  to H.
 - One set of tile views. The top's layout, sign-off, flat timing and the hand-off
   read the same views, timed as the sign-off timer times.
 - The clock on other placements. The tree had been balanced to gated branches
@@ -95,8 +96,9 @@ Open:
   both ends is 10 ps wide. The best tile built held 24.4 and 25.8 ps, and its top
   did not route clean, so the tile of release 1.1 stays (Tile clock tree 2; row
   `tile-latency-margin` in `signoff/pending`).
-- The top's DRC on the new layout covers 472 of 1,650 windows (the default draw and
-  seed 2), with no marker. Release 1.1's 729 windows were drawn on another layout.
+- The top's DRC on the new layout covers 876 of 1,650 windows (the default draw and
+  seeds 2 to 7), with no marker; the other 774 windows are unchecked at the top.
+  Release 1.1's 729 windows were drawn on another layout.
 - The saving on the SRAM clocks rests on their abstract views. Minimum input
   budgets for the tiles' chain inputs, an SLVT swap and the top's ungated
   registers were weighed by the breakdown and not worked on: each is worth under
@@ -168,9 +170,8 @@ placed level, the scan shift through every chain of the flat block and on a brok
 chain, the flat block's clock check, the database check's planted faults, and
 equivalence of each level's routed netlist with the RTL, and the proof that the
 top's surviving mutant changes no output, with its failing case. `.ci/run` installs
-what it needs and calls it. A clean clone of commit 5e7826e (the code of bda10db
-with records added) with an empty HOME passed `.ci/run` in 49 minutes, beside the
-top's release run. `.ci/run` has not been run by hand on commit ff88326.
+what it needs and calls it. A clean clone of commit 2435187, the release commit,
+with an empty HOME passed `.ci/run` in 18 minutes, beside a DRC draw of the top.
 
 `make signoff` rebuilds both levels to GDS where their inputs changed, with the
 tile's routed views, the top's LEF and the pin order files, then runs the whole
