@@ -24,7 +24,6 @@
     "rtl/rpc_xbar_return_stage.sv",
     "rtl/rpc_xbar_lane_return.sv",
     "rtl/rpc_color_xbar.sv",
-    "rtl/rpc_reset_sync.sv",
     "rtl/rpc_top_reset.sv",
     "rtl/rpc_top_reset_tree.sv",
     "rtl/rpc_top_config.sv",

@@ -31,7 +31,6 @@
     "top": "rpc_top_tb",
     "files": [
       "rtl/rpc_sync.sv",
-      "rtl/rpc_reset_sync.sv",
       "rtl/rpc_depth_ram.sv",
       "rtl/rpc_color_ram.sv",
       "rtl/rpc_xbar_arbiter.sv",

@@ -39,6 +39,7 @@ module rpc_top
   // resets
   localparam int RESET_GROUPS = (LANES + 3) / 4;
 
+  logic                       core_port_rst_n;
   logic [RESET_GROUPS:0]      core_stretched_rst_n;
   logic [LANES-1:0]           tile_rst_n;
   logic [LANES-1:0]           lane_rst_n;
@@ -135,6 +136,7 @@ module rpc_top
   ) u_core_reset (
     .clk         (clk),
     .async_rst_n (rst_n),
+    .port_rst_n  (core_port_rst_n),
     .rst_n       (core_stretched_rst_n)
   );
 
@@ -157,6 +159,7 @@ module rpc_top
   rpc_top_reset u_config_reset (
     .clk         (cfg_clk),
     .async_rst_n (cfg_rst_n),
+    .port_rst_n  (),
     .rst_n       (config_rst_n)
   );
 
@@ -209,6 +212,7 @@ module rpc_top
   rpc_top_source u_source (
     .clk            (clk),
     .rst_n          (source_rst_n),
+    .port_rst_n     (core_port_rst_n),
     .scan_en        (scan_en),
     .src_valid      (src_valid),
     .src_ready      (src_ready),
@@ -311,6 +315,7 @@ module rpc_top
   rpc_top_rob u_rob (
     .clk           (clk),
     .rst_n         (rob_rst_n),
+    .port_rst_n    (core_port_rst_n),
     .scan_en       (scan_en),
     .result_valid  (result_valid[0]),
     .result_tag    (result_tag[0]),

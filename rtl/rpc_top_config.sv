@@ -47,6 +47,7 @@ module rpc_top_config
   logic        snap_copy;
   logic        snap_clk;
   logic        status_req_synced;
+  logic        status_seen_low_q;
 
   // Serve one access per request
   assign take = cfg_req && !cfg_ack;
@@ -129,15 +130,21 @@ module rpc_top_config
     .q   (status_req_synced)
   );
 
+  // A request that was already up when the reset ended may carry a word from before the reset, so it is
+  // acknowledged without a load. Words are loaded once the request has been seen low after the reset.
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       status_ack <= 1'b0;
       status_q <= '0;
+      status_seen_low_q <= 1'b0;
     end else if (status_req_synced && !status_ack) begin
       status_ack <= 1'b1;
-      status_q <= status_data;
+      if (status_seen_low_q) begin
+        status_q <= status_data;
+      end
     end else if (!status_req_synced) begin
       status_ack <= 1'b0;
+      status_seen_low_q <= 1'b1;
     end
   end
 

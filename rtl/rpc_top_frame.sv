@@ -39,12 +39,6 @@ module rpc_top_frame (
     SNAP_REQUEST
   } snap_state_t;
 
-  typedef enum logic [1:0] {
-    STATUS_IDLE,
-    STATUS_REQUEST,
-    STATUS_RELEASE
-  } status_state_t;
-
   logic          start_q;
   logic          busy_q;
   logic          pending_q;
@@ -59,7 +53,6 @@ module rpc_top_frame (
   logic [11:0]   height_raw_q;
   logic [7:0]    stripes_raw_q;
   logic          captured_q;
-  status_state_t status_state_q;
   logic          status_ack_synced;
 
   // Register the display inputs at the pins
@@ -178,33 +171,23 @@ module rpc_top_frame (
     .q   (status_ack_synced)
   );
 
+  // Raise the request with a new word when the acknowledge is seen low, and drop it when the acknowledge is
+  // seen high. A core reset does not break into the handshake, so the word holds while the configuration side
+  // may load it, and a word raised in reset carries the cleared state.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_state_q <= STATUS_IDLE;
-      status_req <= 1'b0;
-      status_data <= '0;
-    end else begin
-      case (status_state_q)
-        STATUS_IDLE: begin
-          if (!status_ack_synced) begin
-            status_state_q <= STATUS_REQUEST;
-            status_req <= 1'b1;
-            status_data <= {frames_q, overruns_q, pending_q, busy_q};
-          end
-        end
-        STATUS_REQUEST: begin
-          if (status_ack_synced) begin
-            status_state_q <= STATUS_RELEASE;
-            status_req <= 1'b0;
-          end
-        end
-        default: begin
-          if (!status_ack_synced) begin
-            status_state_q <= STATUS_IDLE;
-          end
-        end
-      endcase
+    if (status_req) begin
+      if (status_ack_synced) begin
+        status_req <= 1'b0;
+      end
+    end else if (!status_ack_synced) begin
+      status_req <= 1'b1;
+      status_data <= rst_n ? {frames_q, overruns_q, pending_q, busy_q} : '0;
     end
   end
+
+  // The crossing's constraints take the word as held while the configuration side may load it.
+  assert property (@(posedge clk) disable iff (^{status_req, status_data} === 1'bx)
+                   $rose(status_req) || $stable(status_data))
+    else $error("status word changed without a new request");
 
 endmodule

@@ -5,23 +5,32 @@ module rpc_top_reset #(
 ) (
   input  logic              clk,
   input  logic              async_rst_n,
+  output logic              port_rst_n,
   output logic [COPIES-1:0] rst_n
 );
 
   logic       synced_rst_n;
   logic [2:0] count_q;
 
-  rpc_reset_sync u_sync (
-    .clk         (clk),
-    .async_rst_n (async_rst_n),
-    .rst_n       (synced_rst_n)
+  // Both edges of the port pass the two stages of the synchronizer, whose first stage is the only flop that
+  // samples the port.
+  rpc_sync #(
+    .WIDTH (1)
+  ) u_sync (
+    .clk (clk),
+    .d   (async_rst_n),
+    .q   (synced_rst_n)
   );
 
+  // The port registers take the synchronized reset itself, so that the ports are low after edge 3, counted
+  // from the first edge that samples the port low. The rest of the logic waits for the stretcher and the
+  // distribution.
+  assign port_rst_n = synced_rst_n;
+
   // Hold the reset for 8 cycles after the synchronizer releases it.
-  // The stretcher clears as soon as the synchronizer asserts, so the logic
-  // behind it resets at the first edge after the port falls. Its output
-  // register is copied, one copy for each region that it feeds.
-  always_ff @(posedge clk or negedge synced_rst_n) begin
+  // The stretcher takes the synchronized reset at the next edge, so the logic right behind it resets at edge 4.
+  // Its output register is copied, one copy for each region that it feeds.
+  always_ff @(posedge clk) begin
     if (!synced_rst_n) begin
       count_q <= '0;
       rst_n <= '0;

@@ -5,6 +5,7 @@ module rpc_top_rob
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
 
   // result chain, out of tile 0
@@ -135,7 +136,7 @@ module rpc_top_rob
       out_valid <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      out_valid <= !out_free || skid_valid_q || pop;
+      out_valid <= port_rst_n && (!out_free || skid_valid_q || pop);
       skid_valid_q <= !out_free && (skid_valid_q || pop);
     end
   end

@@ -5,6 +5,7 @@ module rpc_top_source
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   // source stream
@@ -129,7 +130,8 @@ module rpc_top_source
         end
       end
 
-      src_ready <= frame_go || (state_q == RECEIVE_WAIT_FRAME) || ((state_q == RECEIVE_RUN) && (transfer ? ready_taken : ready_held));
+      src_ready <= port_rst_n && (frame_go || (state_q == RECEIVE_WAIT_FRAME) ||
+                                  ((state_q == RECEIVE_RUN) && (transfer ? ready_taken : ready_held)));
     end
   end
 

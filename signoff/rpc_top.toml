@@ -54,12 +54,12 @@ reason = "the top's flops become scan flops after the floorplan and are stitched
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "the core reset is asynchronous at the port and reaches only the reset synchronizer of u_core_reset, which asserts at once and releases after two clk edges"
+reason = "the core reset is asynchronous at the port and reaches only the first stage of u_core_reset's two-flop synchronizer, which passes both edges after two clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-reason = "the configuration reset is asynchronous at the port and reaches only the reset synchronizer of u_config_reset, which asserts at once and releases after two cfg_clk edges"
+reason = "the configuration reset is asynchronous at the port and reaches only the first stage of u_config_reset's two-flop synchronizer, which passes both edges after two cfg_clk edges"
 
 # Snapshot handshake, core to configuration and back
 [[crossing]]
@@ -95,7 +95,7 @@ reason = "four-phase status acknowledge into a two-flop synchronizer on clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_frame.status_data*"]
-reason = "the status word is set with the request and held until the acknowledge falls, and the configuration side loads it only when its synchronized request is seen"
+reason = "the status word changes only as the request rises, which the core allows only once it sees the acknowledge low, in reset too, so the word holds from the request until the handshake is idle again; the configuration side loads it only when its synchronized request is seen and its acknowledge is low"
 
 # Scan data into the tiles in functional mode
 [[crossing]]

@@ -1,7 +1,7 @@
 # Placement region of the core reset
 
 # Keep the core reset's synchronizer and stretcher together in the middle of the top-logic channel
-# Left to the placer, the synchronizer went to the south edge near rst_n, and the recovery paths to the stretcher
+# Left to the placer, the synchronizer went to the south edge near rst_n, and the paths from it to the stretcher
 # copies of the east lanes took 780 ps. In one spot those paths stay short, and each copy reaches its own region
 # with a whole cycle.
 set block [ord::get_db_block]
