@@ -28,7 +28,8 @@ corner_libs = $(foreach vt,$(SYNTH_VT),$(addprefix $(ASAP7_LIB)/asap7sc7p5t_,AO_
 
 # Cells synthesis may not use
 # Only DFFHQNx1 to x3 have scan twins (SDFHx1 to x3), so every other flop and latch is barred, and the scan flops
-# themselves wait for the layout's swap. DFFASRHQN stays free for the reset synchronizers, which are not scanned.
+# themselves wait for the layout's swap. DFFASRHQN stays free, though no register of either level has an
+# asynchronous reset.
 # ICGx1 stays free for inferred clock gates, as in rpc_clock_gate.
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* \
