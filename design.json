@@ -82,7 +82,8 @@
       "+test=core_reset +case=basic",
       "+test=cfg_reset +case=short",
       "+test=frame_overlap +case=short",
-      "+test=sizes +case=sizes"
+      "+test=sizes +case=sizes",
+      "+test=status_resets +case=short"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,17 +22,28 @@ module rpc_top_tb;
   localparam int STALL_DRAIN_CYCLES = 500;
   localparam int IDLE_SETTLE_CYCLES = 4;
   localparam int RESET_END_EDGES = 16;
+  localparam int CORE_RESET_EDGE = 6;
   localparam int CORE_START_EDGE = 13;
+  localparam int CFG_RESET_EDGE = 4;
   localparam int CFG_TAKE_EDGE = 11;
   localparam int START_PROBE_WAIT = 128;
   localparam int TRAFFIC_PERCENT = 40;
   localparam int OVERRUN_PULSES = 300;
   localparam int PAUSE_CYCLES = 300;
-  localparam int HANDSHAKE_RESET_CYCLES = 18;
+  localparam int HANDSHAKE_RESET_CYCLES = 15;
   localparam int HANDSHAKE_WRITE_CYCLES = 25;
   localparam int PAUSE_IN_DEPTH = 20;
   localparam int PAUSE_BEFORE_COLOR = 34;
   localparam int PAUSE_IN_COLOR = 66;
+  localparam int STATUS_AGE_LIMIT = 16;
+  localparam int STATUS_SLACK_EDGES = 3;
+  localparam real STATUS_HISTORY_NS = 1000.0;
+  localparam int STATUS_END_OFFSETS = 16;
+  localparam int STATUS_CFG_PASSES = 2;
+  localparam int STATUS_READ_CYCLES = 32;
+  localparam int STATUS_LONG_RESETS = 3;
+  localparam int STATUS_LONG_RESET_CYCLES = 120;
+  localparam int STATUS_HANDSHAKE_EDGES = 40;
   localparam real CFG_PERIOD_NS = 4.0;
   localparam real THROUGHPUT_FLOOR = 0.90;
 
@@ -151,6 +162,7 @@ module rpc_top_tb;
   int frames_done = 0;
   longint last_transfer = 0;
   longint start_cycle = 0;
+  longint last_beat_cycle = -1;
   longint row_end_cycle [0:MAX_HEIGHT-1];
 
   function automatic void fail(string message);
@@ -326,6 +338,7 @@ module rpc_top_tb;
     expected_offset++;
     if (expected_left == 0) begin
       frames_done++;
+      last_beat_cycle = cycle;
       $display("frame %0d: %0d output beats checked at clk cycle %0d", expected_frame, output_count[expected_frame], cycle);
     end
   endfunction
@@ -361,6 +374,7 @@ module rpc_top_tb;
       end
     end
     out_ready <= !ready_blocked && !ready_off && $urandom_range(99) >= ready_low_percent;
+    status_model_step(last_beat_cycle == cycle);
   end
 
   // Display stall
@@ -416,6 +430,8 @@ module rpc_top_tb;
   bit cfg_low = 1'b1;
   longint cfg_fall = 0;
   longint cfg_rise = -100;
+  realtime cfg_fall_ns = 0.0;
+  realtime cfg_rise_ns = -1000.0;
   bit cfg_quiet = 1'b0;
   bit cfg_settling = 1'b1;
 
@@ -440,9 +456,11 @@ module rpc_top_tb;
     if (cfg_rst_n !== 1'b1 && !cfg_low) begin
       cfg_low = 1'b1;
       cfg_fall = cfg_cycle;
+      cfg_fall_ns = $realtime;
     end else if (cfg_rst_n === 1'b1 && cfg_low) begin
       cfg_low = 1'b0;
       cfg_rise = cfg_cycle;
+      cfg_rise_ns = $realtime;
     end
     cfg_quiet <= quiet_at(cfg_cycle + 1, cfg_low, cfg_fall, cfg_rise);
     cfg_settling <= cfg_low || cfg_cycle + 1 <= cfg_rise + 20;
@@ -478,6 +496,7 @@ module rpc_top_tb;
   bit cfg_held = 1'b0;
   int cfg_waited = 0;
   longint cfg_ack_cycle = 0;
+  realtime cfg_take_ns = 0.0;
 
   task automatic cfg_access(input bit write, input logic [3:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, input bit hold = 1'b0);
@@ -495,6 +514,7 @@ module rpc_top_tb;
     end while (cfg_ack !== 1'b1);
     cfg_waited = waited;
     cfg_ack_cycle = cfg_cycle;
+    cfg_take_ns = $realtime - CFG_PERIOD_NS;
     read_data = cfg_rdata;
     if (write && read_data !== '0) fail($sformatf("cfg_rdata is %h in the ack of a write", read_data));
     @(negedge cfg_clk);
@@ -535,6 +555,130 @@ module rpc_top_tb;
       if (value === expected) return;
     end
     fail($sformatf("STATUS %s: reads %h, expected %h", what, value, expected));
+  endtask
+
+  // STATUS as the core holds it
+  // The model changes state at the edge that samples the port event. The core sets bit 0 up to two clk cycles
+  // after it samples disp_frame_start and counts FRAMES a cycle after the last beat, so a state still counts as
+  // held for STATUS_SLACK_EDGES clk cycles after the model leaves it. Against 16 cfg_clk cycles that is small.
+  typedef struct {
+    logic [31:0] value;
+    realtime start;
+  } status_state_t;
+
+  status_state_t status_history [$];
+  int model_frames = 0;
+  int model_overruns = 0;
+  bit model_pending = 1'b0;
+  bit model_active = 1'b0;
+  bit model_low = 1'b1;
+  longint model_fall = 0;
+  longint model_rise = -100;
+
+  function automatic void status_model_step(bit closed);
+    logic [31:0] value;
+    bit start = disp_frame_start === 1'b1;
+    bit free;
+
+    // Clear the state from edge 6 of a core reset to the last edge in reset
+    if (rst_n !== 1'b1 && !model_low) begin
+      model_low = 1'b1;
+      model_fall = cycle;
+    end else if (rst_n === 1'b1 && model_low) begin
+      model_low = 1'b0;
+      model_rise = cycle;
+    end
+    if (cycle >= model_fall + CORE_RESET_EDGE - 1 && (model_low || cycle < model_rise + CORE_START_EDGE - 1)) begin
+      model_frames = 0;
+      model_overruns = 0;
+      model_pending = 1'b0;
+      model_active = 1'b0;
+    end else begin
+      if (closed) model_frames++;
+      free = !model_active || closed;
+      if (free) begin
+        model_active = model_pending || start;
+        model_pending = model_pending && start;
+      end else if (start) begin
+        if (model_pending && model_overruns != 255) model_overruns++;
+        model_pending = 1'b1;
+      end
+    end
+
+    // Keep each state with the time it began
+    value = status_word(model_frames, model_overruns, model_pending, model_active);
+    if (status_history.size() == 0 || value !== status_history[$].value) status_history.push_back('{value, $realtime});
+    while (status_history.size() > 1 && status_history[1].start < $realtime - STATUS_HISTORY_NS)
+      void'(status_history.pop_front());
+  endfunction
+
+  function automatic logic [31:0] status_held_at(realtime moment);
+    for (int i = status_history.size() - 1; i > 0; i--)
+      if (status_history[i].start <= moment) return status_history[i].value;
+    return status_history[0].value;
+  endfunction
+
+  // Check a STATUS read, sampled at the given time, against the model
+  string status_place = "";
+  int status_reads = 0;
+  realtime status_update_ns = -1000.0;
+  bit status_frames_rule = 1'b0;
+  int status_frames_seen = 0;
+
+  function automatic void check_status(logic [31:0] value, realtime sampled);
+    realtime slack = STATUS_SLACK_EDGES * clk_period_ns;
+    realtime first_take = cfg_rise_ns + (CFG_TAKE_EDGE - 1) * CFG_PERIOD_NS;
+    realtime held = -1.0;
+    real age;
+
+    status_reads++;
+
+    // Take 0 after a configuration reset until the first update, which is due 16 cycles after edge 11
+    if (value !== '0 && sampled >= first_take) status_update_ns = sampled;
+    if (value === '0 && sampled >= cfg_fall_ns && (cfg_low || (status_update_ns < first_take &&
+                                                               sampled <= first_take + STATUS_AGE_LIMIT * CFG_PERIOD_NS + slack)))
+      return;
+
+    for (int i = status_history.size() - 1; i >= 0; i--) begin
+      if (status_history[i].value === value && status_history[i].start <= sampled) begin
+        held = i == status_history.size() - 1 ? sampled : status_history[i + 1].start;
+        break;
+      end
+    end
+    if (held < 0.0)
+      fail($sformatf("STATUS reads %h %s, a state that the core did not hold in the %.0f ns before the read",
+                     value, status_place, STATUS_HISTORY_NS));
+    age = (sampled - held) / CFG_PERIOD_NS;
+    if (sampled - held > STATUS_AGE_LIMIT * CFG_PERIOD_NS + slack)
+      fail($sformatf("STATUS reads %h %s while the core holds %h, a state that it left %.1f cfg_clk cycles before the read was sampled",
+                     value, status_place, status_held_at(sampled), age));
+
+    if (status_frames_rule && int'(value[31:16]) < status_frames_seen)
+      fail($sformatf("STATUS reads %h %s, FRAMES back from %0d to %0d", value, status_place, status_frames_seen,
+                     value[31:16]));
+    if (int'(value[31:16]) > status_frames_seen) status_frames_seen = value[31:16];
+  endfunction
+
+  // Read STATUS back to back, holding cfg_req, until told to stop
+  bit status_reading = 1'b0;
+  bit status_take_due = 1'b0;
+  int status_reset_width = 0;
+
+  task automatic read_status();
+    logic [31:0] value;
+    while (status_reading) begin
+      cfg_read_word(ADDR_STATUS, value, 1'b1);
+      check_status(value, cfg_take_ns);
+
+      // Reads taken up to edge 3 of a configuration reset are still served, so look for the first one taken
+      // after cfg_rst_n has risen
+      if (status_take_due && cfg_rise > cfg_fall && cfg_ack_cycle > cfg_rise + 1) begin
+        status_take_due = 1'b0;
+        check_cfg_take(status_reset_width);
+      end
+    end
+    cfg_req = 1'b0;
+    cfg_held = 1'b0;
   endtask
 
   task automatic configure(int frame);
@@ -979,6 +1123,8 @@ module rpc_top_tb;
         begin
           cfg_reset_pulse(widths[pass]);
           if (pass == 0) begin
+            // Raise the request once the registers are in reset, because one sampled up to edge 3 is still served
+            repeat (CFG_RESET_EDGE - 1 - widths[pass]) @(negedge cfg_clk);
             cfg_held = 1'b1;
             cfg_expect(ADDR_HEIGHT, DEFAULT_HEIGHT, "HEIGHT after a configuration reset");
           end
@@ -1132,8 +1278,161 @@ module rpc_top_tb;
     status_wait(status_word(2, 0, 1'b0, 1'b0), "after the frame started in a configuration reset");
   endtask
 
+  // Add a frame of one row and one stripe, the first stripe of a one-row frame of the case
+  function automatic int row_frame();
+    int frame = -1;
+    int stale;
+
+    for (int candidate = frame_total - 1; candidate >= 0; candidate--)
+      if (frame_height[candidate] == 1 && !frame_cut[candidate]) frame = candidate;
+    if (frame < 0) fail("the case has no whole frame of one row");
+    if (frame_total == MAX_FRAMES) fail("the case leaves no room for a frame of one row");
+    stale = source_count[frame] - frame_stripes[frame] * ROW_BEATS;
+    frame_setting[frame_total] = '{frame_setting[frame][0], 32'd1, frame_setting[frame][2]};
+    frame_height[frame_total] = 1;
+    frame_stripes[frame_total] = 1;
+    frame_cut[frame_total] = 1'b0;
+    source_first[frame_total] = source_first[frame] + stale;
+    source_count[frame_total] = ROW_BEATS;
+    output_first[frame_total] = output_first[frame];
+    output_count[frame_total] = ROW_OUTPUT_BEATS;
+    $display("frame %0d: the first stripe of frame %0d alone", frame_total, frame);
+    return frame_total++;
+  endfunction
+
+  // Wait for the last output beat of a frame and then for a number of clk cycles, ending at a falling edge
+  task automatic wait_frame_end(int count, int offset);
+    do @(negedge clk); while (frames_done < count);
+    while (cycle < last_beat_cycle + 1 + offset) @(negedge clk);
+  endtask
+
+  // Reset the configuration side shortly after the end of each frame, reading STATUS throughout. A read that
+  // the core raised before the frame end must not be loaded after the reset.
+  task automatic test_status_cfg_reset(int row);
+    int count;
+
+    status_frames_rule = 1'b1;
+    for (int pass = 0; pass < STATUS_CFG_PASSES; pass++) begin
+      for (int offset = 0; offset < STATUS_END_OFFSETS; offset++) begin
+        status_reset_width = 2 + (offset + 3 * pass) % 8;
+        count = frames_done + 1;
+        configure(row);
+        begin_frame(row);
+        status_reading = 1'b1;
+        fork
+          read_status();
+          begin
+            wait_frame_end(count, offset);
+            status_place = $sformatf("after a configuration reset of %0d cycles %0d clk cycles after a frame end",
+                                     status_reset_width, offset);
+            $display("configuration reset of %0d cycles %0d clk cycles after the last beat of frame %0d",
+                     status_reset_width, offset, row);
+
+            // Drive the reset off the clk grid, since the two clocks are asynchronous
+            cfg_rst_n = 1'b0;
+            repeat (status_reset_width) @(posedge cfg_clk);
+            @(negedge cfg_clk);
+            cfg_rst_n = 1'b1;
+            status_take_due = 1'b1;
+            repeat (STATUS_READ_CYCLES) @(posedge cfg_clk);
+            status_reading = 1'b0;
+          end
+        join
+        if (status_take_due) fail("no STATUS read was held through the configuration reset");
+        check_source_drained();
+        expect_idle();
+      end
+    end
+    status_frames_rule = 1'b0;
+    status_wait(status_word(frames_done, 0, 1'b0, 1'b0), "after the configuration resets");
+  endtask
+
+  // Reset the core while reading STATUS, which must show the cleared state soon after the reset takes hold
+  task automatic test_status_core_reset(int row);
+    int widths [2] = '{1, 8};
+    int mark;
+
+    configure(row);
+    foreach (widths[i]) begin
+      run_frame(row);
+      status_place = $sformatf("around a core reset of %0d cycles", widths[i]);
+      $display("core reset of %0d cycles with STATUS read back to back", widths[i]);
+      status_reading = 1'b1;
+      fork
+        read_status();
+        begin
+          core_reset_pulse(widths[i]);
+          repeat (STATUS_READ_CYCLES) @(posedge cfg_clk);
+          status_reading = 1'b0;
+        end
+      join
+    end
+
+    // Hold the core in reset for a long time after two frames. Whether a stale word could stay through the
+    // reset depends on where the reset meets the status handshake, so the reset falls at several offsets.
+    for (int pass = 0; pass < STATUS_LONG_RESETS; pass++) begin
+      run_frame(row);
+      run_frame(row);
+      status_wait(status_word(2, 0, 1'b0, 1'b0), "after two frames");
+      repeat (STATUS_HANDSHAKE_EDGES * pass / STATUS_LONG_RESETS) @(negedge clk);
+      status_place = $sformatf("in a core reset of %0d cfg_clk cycles", STATUS_LONG_RESET_CYCLES);
+      $display("core reset of %0d cfg_clk cycles with STATUS read back to back", STATUS_LONG_RESET_CYCLES);
+      status_reading = 1'b1;
+      fork
+        read_status();
+        begin
+          @(negedge clk);
+          mark = status_reads;
+          rst_n = 1'b0;
+          repeat (STATUS_LONG_RESET_CYCLES) @(posedge cfg_clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+          if (status_reads - mark < STATUS_LONG_RESET_CYCLES / 2 - 2)
+            fail($sformatf("only %0d STATUS reads in a core reset of %0d cfg_clk cycles", status_reads - mark,
+                           STATUS_LONG_RESET_CYCLES));
+          repeat (STATUS_READ_CYCLES) @(posedge cfg_clk);
+          status_reading = 1'b0;
+        end
+      join
+      status_wait(status_word(0, 0, 1'b0, 1'b0), "after a long core reset");
+    end
+  endtask
+
+  // Reset the core at every clk cycle of one status handshake after a frame end, so that some resets take hold
+  // while the request carries the word of the finished frame. A simulation cannot show a metastable or mixed
+  // load of that word, so the design's own assertion that the word holds still is what fails on such a reset.
+  task automatic test_status_request_reset(int row);
+    int count;
+    int width;
+
+    configure(row);
+    for (int offset = 0; offset < STATUS_HANDSHAKE_EDGES; offset++) begin
+      width = 1 + offset % 8;
+      count = frames_done + 1;
+      begin_frame(row);
+      status_reading = 1'b1;
+      fork
+        read_status();
+        begin
+          wait_frame_end(count, offset);
+          status_place = $sformatf("around a core reset of %0d cycles %0d clk cycles after a frame end", width,
+                                   offset + 1);
+          $display("core reset of %0d cycles %0d clk cycles after the last beat of frame %0d", width, offset + 1, row);
+          core_reset_pulse(width);
+          repeat (STATUS_READ_CYCLES) @(posedge cfg_clk);
+          status_reading = 1'b0;
+        end
+      join
+      check_source_drained();
+      expect_idle();
+    end
+    status_wait(status_word(0, 0, 1'b0, 1'b0), "after the core resets");
+  endtask
+
   // Main sequence
   initial begin
+    int row;
+
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "workload" || test_name == "holes" || test_name == "edges" || test_name == "short" || test_name == "sizes")
       case_name = test_name;
@@ -1174,6 +1473,15 @@ module rpc_top_tb;
       "cfg_reset": test_cfg_reset();
       "frame_overlap": test_frame_overlap();
       "sizes": test_sizes();
+      "status_resets": begin
+        row = row_frame();
+        test_status_cfg_reset(row);
+        test_status_core_reset(row);
+        test_status_request_reset(row);
+      end
+      "status_cfg_reset": test_status_cfg_reset(row_frame());
+      "status_core_reset": test_status_core_reset(row_frame());
+      "status_request_reset": test_status_request_reset(row_frame());
       default: fail({"unknown test ", test_name});
     endcase
 
