@@ -73,7 +73,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
 
-  # Buffer each net halfway to its worst load, with the rest of the layout locked
+  # Buffer each net halfway to its worst load, or size up a small driver, with the rest of the layout locked
   global_route -start_incremental
   remove_fillers
   set unlocked {}
@@ -91,6 +91,23 @@ for {set round 1} {$round <= $rounds} {incr round} {
       puts "Slew repair: $name skipped, [llength $driver] drivers"
       continue
     }
+
+    # Size up a small inverter or buffer instead
+    # A buffer halfway behind an x1 or x2 driver left its first stretch near the limit, and the next round's
+    # buffer, legalized 11 um off in the crowded rows by the SRAMs, took a 149 um detour and 600 ps of slew.
+    set driver_inst [[$block findITerm [get_full_name $driver]] getInst]
+    if {[regexp {^(INV|BUF)x[12]_(ASAP7_75t_[A-Z]+)$} [[$driver_inst getMaster] getName] -> kind flavor]} {
+      replace_cell [$driver instance] ${kind}x4_$flavor
+      $driver_inst setPlacementStatus PLACED
+      foreach iterm [$driver_inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+      puts "Slew repair: $name driven by [$driver_inst getName], sized up to ${kind}x4_$flavor"
+      continue
+    }
+
     lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found driver_x driver_y
     lassign [[$block findITerm $worst($name)] getAvgXY] found load_x load_y
     set location [list [expr {($driver_x + $load_x) / 2.0 / $micron}] \
