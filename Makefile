@@ -276,9 +276,14 @@ PROOF_FILES = rtl/rpc_pkg.sv rtl/rpc_clock_gate.sv rtl/rpc_sync.sv rtl/rpc_top_f
   rtl/rpc_top_source.sv formal/stripe_mutant.sv formal/clock_gate_cell.v formal/stripe_mutant.sby
 
 # Copy the sources into a folder and the receiver, patched and renamed, beside them: folder, patch
+# The frame control's copy loses its concurrent assertion, whose sampled-value functions the proof's reader does
+# not take. The proofs state their own properties.
 define proof_sources
 	@rm -rf $(1) && mkdir -p $(1)/mutant/rtl
 	@cp $(PROOF_FILES) $(1)/
+	@sed -i '/^  assert property/,/\$$error/d' $(1)/rpc_top_frame.sv
+	@! grep -q 'assert property' $(1)/rpc_top_frame.sv \
+	  || { echo "FAIL the frame control's assertion is still in the proof's copy"; exit 1; }
 	@cp rtl/rpc_top_source.sv $(1)/mutant/rtl/
 	@patch -s -p1 -d $(1)/mutant < $(2)
 	@sed 's/^module rpc_top_source$$/module rpc_top_source_mutant/' $(1)/mutant/rtl/rpc_top_source.sv \
@@ -320,6 +325,108 @@ proof-stripe-mutant-broken:
 	  || { echo "FAIL the counterexample does not end on an output of the receiver"; exit 1; }; \
 	  echo "  differs: $$(sed -n "$${line}p" formal/stripe_mutant.sv | sed 's/^ *//')"
 	@echo "PASS the proof fails on formal/stripe_mutant_broken.patch with a counterexample"
+
+# Reset entry on the top's netlists
+# Each reset port is traced forward through gates and through the clear and preset arcs of registers, and may
+# reach only the data pin of the first stage of its own synchronizer. The check reads the synthesized netlist,
+# and the final netlist once the layout has written it. Neither is a prerequisite, so that the check never
+# starts a rebuild of the top, and a missing synthesized netlist fails it.
+.PHONY: reset-entry reset-entry-broken
+
+RESET_ENTRY_OUT = build/reset_entry
+RESET_ENTRY = $(PYTHON) scripts/reset_entry.py --top rpc_top \
+  $(addprefix --liberty ,$(filter-out $(SRAM_LIBS),$(SYNTH_LIBS))) $(addprefix --macro-liberty ,$(SRAM_LIBS)) \
+  --blackbox rpc_tile --port rst_n=u_core_reset.u_sync.meta --port cfg_rst_n=u_config_reset.u_sync.meta
+
+reset-entry:
+	@test -f build/rpc_top/synth.v || { echo "FAIL no synthesized netlist build/rpc_top/synth.v"; exit 1; }
+	@test -f build/rpc_top/final.v || echo "no final netlist build/rpc_top/final.v yet, so it is not checked"
+	@$(RESET_ENTRY) build/rpc_top/synth.v $(wildcard build/rpc_top/final.v)
+
+# The same check on the top synthesized from a copy of the RTL whose asynchronous synchronizer and stretcher
+# come back, which must fail on the data pins of the reset tree's first stage and of the configuration registers
+RESET_ENTRY_FAULT = tests/faults/async_reset_entry.patch
+RESET_ENTRY_BROKEN = $(RESET_ENTRY_OUT)/broken
+
+# Name the copy's sources from the tree and the patch, since a wildcard would be read before the patch adds a file
+RESET_ENTRY_ADDED = $(shell sed -n 's|^+++ b/\(rtl/[^/]*\.sv\)$$|\1|p' $(RESET_ENTRY_FAULT))
+RESET_ENTRY_BROKEN_RTL = $(RESET_ENTRY_BROKEN)/rtl/rpc_pkg.sv \
+  $(sort $(filter-out %/rpc_pkg.sv,$(addprefix $(RESET_ENTRY_BROKEN)/,$(RTL_ALL) $(RESET_ENTRY_ADDED))))
+RESET_ENTRY_EXPECTED = rst_n:u_core_reset_tree.tile_rst_n rst_n:u_core_reset_tree.lane_branch_q \
+  rst_n:u_core_reset_tree.unit_branch_q cfg_rst_n:u_config.cfg_ack cfg_rst_n:u_config.cfg_rdata
+
+reset-entry-broken:
+	@rm -rf $(RESET_ENTRY_BROKEN) && mkdir -p $(RESET_ENTRY_BROKEN)
+	@cp -r rtl $(RESET_ENTRY_BROKEN)/rtl
+	@patch -s -p1 -d $(RESET_ENTRY_BROKEN) < $(RESET_ENTRY_FAULT)
+	$(call synthesize,reset_entry/broken,rpc_top,constraints/rpc_top.func.sdc,rpc_tile,$(RESET_ENTRY_BROKEN_RTL))
+	@echo "reset entry check of $(RESET_ENTRY_BROKEN)/synth.v: log in $(RESET_ENTRY_BROKEN)/check.log"
+	@if $(RESET_ENTRY) $(RESET_ENTRY_BROKEN)/synth.v > $(RESET_ENTRY_BROKEN)/check.log 2>&1; then \
+	  echo "FAIL the reset entry check passes with $(RESET_ENTRY_FAULT)"; exit 1; fi
+	@grep -E '^(  FAIL .*(clear/preset pin|does not reach)|  [a-z_]+: |RESET ENTRY|FAIL)' $(RESET_ENTRY_BROKEN)/check.log \
+	  | cut -c1-160
+	@for item in $(RESET_ENTRY_EXPECTED); do \
+	  count=$$(grep -c "FAIL $${item%%:*} reaches data pin $${item#*:}[[$$].*/D " $(RESET_ENTRY_BROKEN)/check.log); \
+	  [ "$$count" -gt 0 ] || { echo "FAIL $${item%%:*} does not reach the D pins of $${item#*:}"; exit 1; }; \
+	  echo "  $${item#*:}: $$count D pins reached from $${item%%:*}"; \
+	done
+	@echo "PASS the reset entry check fails on $(RESET_ENTRY_FAULT)"
+
+# Proof that the frame control holds the status word from the request until the handshake is idle again
+# rpc_top_frame runs alone with every input free. k-induction must prove that the word changes only at an edge
+# where the request rises, and that the request rises only while the synchronized acknowledge is low and falls
+# only while it is high, which formal/README.rst explains. A cover task then shows the request and the word move.
+.PHONY: proof-status-word proof-status-word-broken
+
+STATUS_PROOF_OUT = build/formal/status_word
+STATUS_PROOF_FILES = rtl/rpc_clock_gate.sv rtl/rpc_sync.sv formal/status_word.sv formal/clock_gate_cell.v \
+  formal/status_word.sby
+
+# Copy the sources into a folder, with the frame control patched if a patch is given: folder, patch
+define status_proof_sources
+	@rm -rf $(1) && mkdir -p $(1)/patched/rtl
+	@cp $(STATUS_PROOF_FILES) $(1)/
+	@cp rtl/rpc_top_frame.sv $(1)/patched/rtl/
+	$(if $(2),@patch -s -p1 -d $(1)/patched < $(2))
+	@cp $(1)/patched/rtl/rpc_top_frame.sv $(1)/
+endef
+
+# Run one task of the proof in that folder and print its status: folder, task
+define status_proof_run
+	@echo "proof task $(2) in $(1), log in $(1)/$(2).log"
+	@cd $(1) && sby -f -j 1 status_word.sby $(2) > $(2).log 2>&1; \
+	  echo "  status $$(cat status_word_$(2)/status 2>/dev/null || echo missing)"; \
+	  grep -E 'summary: (Elapsed clock|successful|counterexample|  failed assertion|  reached cover)' $(2).log \
+	  | sed 's/^.*summary: /  /'
+endef
+
+proof-status-word:
+	$(call status_proof_sources,$(STATUS_PROOF_OUT)/design,)
+	$(call status_proof_run,$(STATUS_PROOF_OUT)/design,prove)
+	@grep -q '^PASS' $(STATUS_PROOF_OUT)/design/status_word_prove/status \
+	  && grep -q 'summary: successful proof by k-induction' $(STATUS_PROOF_OUT)/design/prove.log \
+	  || { echo "FAIL the proof of the status word was not reached"; exit 1; }
+	$(call status_proof_run,$(STATUS_PROOF_OUT)/design,cover)
+	@grep -q '^PASS' $(STATUS_PROOF_OUT)/design/status_word_cover/status \
+	  && [ $$(grep -c 'summary:   reached cover' $(STATUS_PROOF_OUT)/design/cover.log) -eq \
+	    $$(grep -c '^ *cover (' formal/status_word.sv) ] \
+	  || { echo "FAIL a cover point of the status handshake was not reached"; exit 1; }
+	@echo "PASS the status word holds from each request until the handshake is idle again"
+
+# The same proof on the earlier frame control, whose core reset clears the request and the word in any
+# state of the handshake, which must fail with a counterexample on the word
+proof-status-word-broken:
+	$(call status_proof_sources,$(STATUS_PROOF_OUT)/broken,formal/status_word_broken.patch)
+	$(call status_proof_run,$(STATUS_PROOF_OUT)/broken,prove)
+	@grep -q '^FAIL' $(STATUS_PROOF_OUT)/broken/status_word_prove/status \
+	  && test -s $(STATUS_PROOF_OUT)/broken/status_word_prove/engine_0/trace.vcd \
+	  || { echo "FAIL no counterexample for formal/status_word_broken.patch"; exit 1; }
+	@for line in $$(sed -n 's/.*failed assertion .* at status_word.sv:\([0-9]*\)\..*/\1/p' \
+	  $(STATUS_PROOF_OUT)/broken/prove.log); do \
+	  echo "  fails: $$(sed -n "$${line}p" formal/status_word.sv | sed 's/^ *//')"; \
+	  sed -n "$${line}p" formal/status_word.sv | grep -q 'assert (status_req && !last_req_q);' && found=1; \
+	done; [ -n "$$found" ] || { echo "FAIL the counterexample does not end on a change of the status word"; exit 1; }
+	@echo "PASS the proof fails on formal/status_word_broken.patch with a counterexample"
 
 # Line and branch coverage of the benches at both levels
 coverage:
@@ -567,7 +674,8 @@ clock-top-broken: build/rpc_top/final.def build/rpc_tile/final.def
 SIGNOFF_CHECKS = handoff-collect signoff-tile signoff-top check-routed-tile check-routed-top check-database-broken \
   clock-tile clock-top clock-top-broken check-targets check-targets-faults flat-timing flat-timing-broken \
   flat-timing-timer flat-timing-timer-broken scan-shift scan-shift-broken reset-x reset-x-broken equiv-tile \
-  equiv-top hold-buffers-top hold-buffers-broken picture-floorplan-top proof-stripe-mutant proof-stripe-mutant-broken
+  equiv-top hold-buffers-top hold-buffers-broken picture-floorplan-top proof-stripe-mutant proof-stripe-mutant-broken \
+  reset-entry reset-entry-broken proof-status-word proof-status-word-broken
 
 signoff:
 	$(MAKE) --no-print-directory final-tile
@@ -599,8 +707,10 @@ ci-tile: place-tile check-tile early-tile final-tile check-routed-tile clock-til
 ci-top: abstract-tile place-top check-top early-top final-top check-routed-top
 
 # Scan shift through the flat block, also on a broken chain, the flat block's clock tree, the database check
-# on planted faults, and the proof of the surviving mutant with its failing case
-ci-checks: scan-shift scan-shift-broken clock-top check-database-broken proof-stripe-mutant proof-stripe-mutant-broken
+# on planted faults, the proof of the surviving mutant, the reset entry check and the status word proof, each
+# with its failing case
+ci-checks: scan-shift scan-shift-broken clock-top check-database-broken proof-stripe-mutant proof-stripe-mutant-broken \
+  reset-entry reset-entry-broken proof-status-word proof-status-word-broken
 
 # The last netlist of each level against the RTL
 ci-equivalence: equiv-tile equiv-top
