@@ -390,8 +390,8 @@ Scan
 ``flow/rpc_top/scan_swap.tcl`` swaps every flop of the top into its scan twin after
 the floorplan (``DFFHQNx*`` to ``SDFHx*``). The reset synchronizers and stretchers
 (``u_core_reset``, ``u_config_reset``) and the two stages of each handshake
-synchronizer stay plain, as ``SCAN_PLAIN_FLOPS`` lists them. The reset flops clear
-asynchronously, and no ASAP7 scan flop has a clear. ``scan_en`` drives every SE pin.
+synchronizer stay plain, as ``SCAN_PLAIN_FLOPS`` lists them, because a chain must
+not join the stages of a synchronizer. ``scan_en`` drives every SE pin.
 ``flow/rpc_top/scan_stitch.tcl`` places the design once and sorts the scan flops by
 clock domain. In each domain it groups the flops by the clock gate that drives them,
 orders the gates by the centre of their flops in 20 um columns, up one column and down

@@ -136,31 +136,33 @@ Resets
 ======
 
 ``rst_n`` resets the core and ``cfg_rst_n`` the configuration domain. Both are
-asynchronous and active low. Each passes a two-flop synchronizer and a stretcher
-of at least 8 cycles in its own domain, and the logic resets synchronously, so the
-clock must run during reset. Edge 1 is the first rising edge at which the
-synchronizer samples the port high (Bridleway-RPC interface, section Resets).
+active low and asynchronous to their clocks. Each passes a two-flop synchronizer,
+as it falls and as it rises, and a stretcher of at least 8 cycles in its own
+domain, and the logic resets synchronously, so the clock must run during reset.
+Edge 1 is the first rising edge at which the synchronizer samples the port low for
+the entry, and high for the release (Bridleway-RPC interface, section Resets).
 
 =============  =======================  ===========  =====================================================================
 Reset          In reset from            Taken from   Effect of this reset alone
 =============  =======================  ===========  =====================================================================
-``rst_n``      third ``clk`` edge       edge 13      Ends the frame, empties the band, contexts, chains and reorder buffer,
-               after the fall                        clears the pending start, OVERRUNS and FRAMES and returns the credits.
+``rst_n``      ``clk`` edge 6, the      edge 13      Ends the frame, empties the band, contexts, chains and reorder buffer,
+               ports after edge 3                    clears the pending start, OVERRUNS and FRAMES and returns the credits.
                                                      Keeps the registers. ``src_ready`` and ``out_valid`` are low and
                                                      ``disp_frame_start`` is ignored.
-``cfg_rst_n``  first ``cfg_clk`` edge   edge 11      Returns the registers to their reset values, with ``cfg_ack`` low.
-               after the fall                        Keeps the snapshot and the frame.
+``cfg_rst_n``  ``cfg_clk`` edge 4       edge 11      Returns the registers to their reset values, with ``cfg_ack`` low.
+                                                     Keeps the snapshot and the frame.
 =============  =======================  ===========  =====================================================================
 
-At power-up, start both clocks, hold both resets low across at least one rising
-edge of their clocks, and release them in either order. Write HEIGHT, STRIPES and
-THRESHOLD from ``cfg_clk`` edge 11 on, and once they are acknowledged, pulse
-``disp_frame_start`` at ``clk`` edge 13 or later. The core copies the registers at
-each frame start, so write them before the first pulse. After a core reset
-``src_ready`` stays low until a frame starts, and the block then discards source
-beats until a FRAME beat arrives. The paths from ``rst_n`` and ``cfg_rst_n`` are
-bounded to 709 ps and 4000 ps without clock latency and have no hold check (Timing
-Budgets, section Top ports).
+At power-up, start both clocks, hold both resets low across at least two rising
+edges of their clocks, and release them in either order. The ports are undefined
+until the reset has taken hold, so do not transfer on them before the block leaves
+reset. Write HEIGHT, STRIPES and THRESHOLD from ``cfg_clk`` edge 11 on, and once
+they are acknowledged, pulse ``disp_frame_start`` at ``clk`` edge 13 or later. The
+core copies the registers at each frame start, so write them before the first
+pulse. After a core reset ``src_ready`` stays low until a frame starts, and the
+block then discards source beats until a FRAME beat arrives. The paths from
+``rst_n`` and ``cfg_rst_n`` are bounded to 709 ps and 4000 ps without clock latency
+and have no hold check (Timing Budgets, section Top ports).
 
 Port budgets
 ============

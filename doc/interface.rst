@@ -180,14 +180,14 @@ Source stream
 A beat transfers at a rising ``clk`` edge at which ``src_valid`` and ``src_ready``
 are both high. Once the fetch unit raises ``src_valid``, it must hold the beat and
 its type until the beat transfers. ``src_ready`` is low while the core is in reset,
-while no frame is active, and, for the first header beat of a row, while that row
-may not be filled yet under the band rules (Bridleway-RPC specification, section
-Band rules). The other beats of a row that has started are not held back by the
-band rules. In an active frame, ``src_ready`` is also low in the cycle after every
-accepted color beat, so color beats, the last beat of each row among them,
-transfer at most every other cycle. While the receiver waits for the first beat of
-an active frame, ``src_ready`` is high in every cycle, also after a discarded color
-beat.
+while no frame is active, from the last beat of a frame until the next frame
+starts, and, for the first header beat of a row, while that row may not be filled
+yet under the band rules (Bridleway-RPC specification, section Band rules). The
+other beats of a row that has started are not held back by the band rules. In an
+active frame, ``src_ready`` is also low in the cycle after every accepted color
+beat, so color beats, the last beat of each row among them, transfer at most every
+other cycle. While the receiver waits for the first beat of an active frame,
+``src_ready`` is high in every cycle, also after a discarded color beat.
 
 .. list-table:: Beat types (``src_type``)
    :header-rows: 1
@@ -301,13 +301,15 @@ state of the core when it arrives:
        at that time.
    * - A start already pending
      - The start is dropped and STATUS.OVERRUNS counts it, saturating at 255.
+       No frame is taken for it, so the fetch unit must not send one.
    * - Core in reset
      - The start is ignored.
 
 A pulse in the cycle in which the last output beat of a frame is accepted counts as
 arriving after that frame. If a start was pending, that one begins and the new one
-is held pending. While ``disp_stall`` is high, no new job is dispatched.
-Jobs in flight finish, and the source and output streams go on.
+is held pending. ``disp_stall`` holds back new jobs, and a job is dispatched only
+at the edge after one that samples ``disp_stall`` low. Jobs in flight finish, and
+the source and output streams go on.
 
 Register port
 =============
@@ -347,7 +349,8 @@ address. You can read LANES from INFO, which is how the testbench learns it.
    * - 0x3
      - STATUS
      - RO
-     - [0] frame active, [1] frame start pending, [15:8] OVERRUNS, [31:16] FRAMES
+     - [0] frame active, from the frame start, its snapshot included, to its last
+       output beat, [1] frame start pending, [15:8] OVERRUNS, [31:16] FRAMES
      - 0
    * - 0x4
      - INFO
@@ -369,19 +372,32 @@ snapshot when it sees the acknowledge, and the four-phase handshake then returns
 to idle. The holding register changes only at a copy, so the three values always
 come from the same ``cfg_clk`` cycle. STATUS returns the same way, repeated
 continuously, and a read shows the core's state as it was at most 16 ``cfg_clk``
-cycles earlier.
+cycles earlier. From at most 16 ``cfg_clk`` cycles after a core reset takes hold,
+STATUS reads the cleared state, or the state of a frame started after the reset.
+After a configuration reset, STATUS reads 0 until the core's first update arrives,
+at most 16 ``cfg_clk`` cycles after edge 11 of its release (see Resets).
 
 Resets
 ======
 
-Both resets are asynchronous and active low at the port. A low level that spans a
-rising edge of the domain's clock is seen, and the domain's clock must run during
-reset. The synchronizer asserts at once, so the configuration domain is in reset
-from the first rising ``cfg_clk`` edge after ``cfg_rst_n`` falls. The core is in
-reset from the third rising ``clk`` edge after ``rst_n`` falls, because its reset
-reaches the top logic and the tiles through two register stages. The ports behave
-normally until then, and no port accepts a transfer while the logic behind it is
-in reset.
+Both resets are active low and asynchronous to their clocks at the port, and the
+domain's clock must run during reset. Each port passes a two-flop synchronizer in
+its domain, both as it falls and as it rises. A low level that the synchronizer
+samples at a single rising edge gives a full reset, and one that spans two rising
+edges of the domain's clock is always seen. On entry, count as edge 1 the first
+rising edge at which the synchronizer samples the port low. The registers behind
+``src_ready`` and ``out_valid`` take the synchronizer's output, so both ports are
+low after ``clk`` edge 3. The rest of the core takes the reset through the
+stretcher and the two stages of its distribution, so the top logic and the tiles
+take their reset values at ``clk`` edge 6. The configuration registers, behind the
+stretcher alone, take theirs at ``cfg_clk`` edge 4.
+
+Edge 3 is the last one at which the core's ports behave normally. Sampled there,
+``src_ready`` and ``out_valid`` still have their values from before the reset, so
+a beat can still transfer, and it belongs to the frame that the reset ends. In the
+same way, a register request sampled at ``cfg_clk`` edge 3 is performed and
+acknowledged, but a write there is lost with the reset at edge 4. No port accepts
+a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -421,8 +437,9 @@ domain.
 
 A ``disp_frame_start`` at edge 12 or earlier is ignored. A register request that is
 raised during the reset or at its end must be held by the requester, and it is
-sampled at edge 11. When the port rises close to a clock edge, the synchronizer can
-sample it one edge later, which moves edge 1 but not the count that follows.
+sampled at edge 11. When the port falls or rises close to a clock edge, the
+synchronizer can sample it one edge later, which moves edge 1 but not the count
+that follows.
 
 Tile ports
 ==========
@@ -774,6 +791,9 @@ Where requests meet
        either outcome.
    * - A STATUS read while the core updates it
      - The read returns a value at most 16 ``cfg_clk`` cycles old.
+   * - A core reset while a STATUS word is on its way
+     - The word is still loaded, and the next one carries the state after the
+       reset (see Register port).
    * - A frame start during a frame
      - See Display timing. The pending frame uses the registers as they are when
        it is taken.
@@ -788,6 +808,9 @@ Where requests meet
      - ``out_valid`` goes low and the beat is lost with the frame.
    * - A core reset during a snapshot
      - The handshake returns to idle, and no frame starts.
+   * - A configuration reset during a snapshot
+     - The frame takes either the registers from before the reset or their reset
+       values, all three from one copy.
    * - A frame start while ``cfg_rst_n`` is low
      - The snapshot is copied at edge 11 after the reset (see Resets), in the
        cycle of the first possible register write, so it holds the reset values.

@@ -61,7 +61,10 @@ A frame is processed in vertical stripes of 112 output columns, each from its to
 row to its bottom row. The source band of a stripe is 128 columns wide, with an
 apron of 8 columns on each side, so neighbouring bands overlap by 16 columns and no
 output pixel needs a column outside its own band. Band column c holds output column
-c - 8.
+c - 8. Outside the frame, in the west apron of its first stripe and the east apron
+of its last, the band holds whatever the fetch unit sends, which is the
+integrator's choice. Searches and footprints read these columns like any other, so
+the pixels near the frame's left and right edges follow that choice.
 
 The fetch unit sends each source row of the stripe on the 128-bit source stream as
 98 beats: two header beats with the ray coefficients of the row, one for each
@@ -160,8 +163,8 @@ arrives while the snapshot of the previous start is still being taken counts as
 arriving during a frame. A start in the cycle in which a frame's last output beat
 is accepted counts as arriving after that frame.
 
-While ``disp_stall`` is high, no new job is dispatched. Jobs in flight finish, and
-the fill and the output stream carry on.
+A job is dispatched only at the edge after one that samples ``disp_stall`` low.
+Jobs in flight finish, and the fill and the output stream carry on.
 
 Every source beat carries a type, which is DEPTH, COLOR, HEADER or FRAME. FRAME
 marks the first header beat of a frame. The codes and bit layouts are in
@@ -234,11 +237,12 @@ Dispatch
 ========
 
 The top dispatches output row y from pixel 0 to 111, at most one job a cycle, and
-only when ``disp_stall`` is low, a reorder-buffer entry is free and some lane has a
-credit. The lane is chosen round-robin, starting after the last lane used, among
-the lanes with a credit. Every lane starts with four credits, one for each context,
-and a credit returns on the result chain when a context is released. A credit can
-be used in the cycle in which it returns. Neither chain has back-pressure.
+only when ``disp_stall`` was sampled low at the edge before, a reorder-buffer entry
+is free and some lane has a credit. The lane is chosen round-robin, starting after
+the last lane used, among the lanes with a credit. Every lane starts with four
+credits, one for each context, and a credit returns on the result chain when a
+context is released. A credit can be used in the cycle in which it returns. Neither
+chain has back-pressure.
 
 Each job also takes the next reorder-buffer entry in output order, and its tag is
 the entry number (modulo 128). An entry is freed only when its output beat is
@@ -540,15 +544,26 @@ four-phase request and acknowledge through ``rpc_sync``:
      - holding register, repeated continuously
    * - ``rst_n``, ``cfg_rst_n``
      - asynchronous to each domain
-     - ``rpc_sync`` and a stretcher in the domain
+     - ``rpc_sync`` on both edges and a stretcher in the domain
+
+The core sets the status word as it raises the request and holds it until the
+handshake has returned to idle, also through a core reset. A request raised while
+the core is in reset carries the cleared state. After a configuration reset, the
+configuration side acknowledges a request that is already up without loading its
+word, and it loads words again once it has seen the request low.
 
 Each domain has its own active-low reset, ``rst_n`` and ``cfg_rst_n``. Each is
-asynchronous at the port, synchronized by ``rpc_sync`` in its own domain and then
-stretched so that the internal reset lasts at least 8 cycles, and as long as the
-port stays low. The logic resets synchronously, so the clock must run during reset.
-The core reset reaches the top logic and every tile after the same number of
-register stages, so the chains, the credits and the reorder buffer leave reset in
-the same cycle.
+asynchronous at the port, synchronized by ``rpc_sync`` in its own domain as it
+falls and as it rises, and then stretched so that the internal reset lasts at
+least 8 cycles, and as long as the port stays low. The logic resets synchronously,
+so the clock must run during reset. The core reset reaches the top logic and every
+tile after the same number of register stages, so the chains, the credits and the
+reorder buffer leave reset in the same cycle. Counted from the first edge at which
+the synchronizer samples the port low, the configuration registers take their reset
+values at edge 4, and the core's, after the two stages of its distribution, at
+edge 6. The registers behind ``src_ready`` and ``out_valid`` take the
+synchronizer's output itself, so these ports are low from edge 3, before the logic
+behind them resets.
 To keep each reset register near its loads, the stretcher's output register has one
 copy for the top's units and one for each group of four lanes. Each unit of the
 top, each lane's depth port and crossbar registers, and each tile then take the
@@ -570,7 +585,8 @@ interface, section Resets.
 Scan and clock gating
 =====================
 
-Every flop except the reset synchronizers is a scan flop. ASAP7's scan flop has
+Every flop except the reset synchronizers and stretchers and the stages of the
+handshake synchronizers is a scan flop. ASAP7's scan flop has
 only an inverted output, so the chains invert. Each tile has two chains of about
 1,000 flops that end at its own pins, and the top stitches each tile chain to scan
 ports of its own. The top's core flops form two more chains and its configuration
@@ -601,10 +617,10 @@ Floorplan
 
 The block is a 3.5:1 strip, long east to west, between the fetch unit to the south
 and the color pipeline to the north. The tile row runs along the north edge with
-tile 0 at the west, every tile in orientation R0 and 8 um plain channels between
-tiles. Each chain has one register per tile, so a job or a pixel moves one tile a
-cycle. The register captures the chain right after the input pins (west for the
-setup chain, east for the result chain), and the output pins are driven from it
+tile 0 at the west, every tile in orientation R0 and plain channels of 9.6 um
+between tiles. Each chain has one register per tile, so a job or a pixel moves one
+tile a cycle. The register captures the chain right after the input pins (west for
+the setup chain, east for the result chain), and the output pins are driven from it
 through at most a lane compare or a 2:1 slot mux. Each hop therefore crosses one
 tile and one channel.
 

@@ -54,13 +54,13 @@ The top's budgets are the specification's. Each applies to inputs and outputs of
      - ``cfg_clk``
      - 2000 ps
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous. Each reaches only the first stage of its reset synchronizer, so it
-has no budget. Its path is bounded by a maximum delay of one period of the synchronizer's clock (709 ps and
-4000 ps), taken without clock latency, and it has no hold check. The same bound of 709 ps holds every path between
-``clk`` and ``cfg_clk``. These paths are the snapshot and status handshakes, whose request and acknowledge enter
-two-flop synchronizers, and the snapshot and status words, which the receiving side loads only after its
-synchronizer has seen the handshake. The bound keeps each word settled before the synchronized handshake can load
-it.
+``rst_n`` and ``cfg_rst_n`` are asynchronous to their clocks. Each reaches only the first stage of its reset
+synchronizer, which takes both its fall and its rise, so it has no budget. Its path is bounded by a maximum delay
+of one period of the synchronizer's clock (709 ps and 4000 ps), taken without clock latency, and it has no hold
+check. The same bound of 709 ps holds every path between ``clk`` and ``cfg_clk``. These paths are the snapshot and
+status handshakes, whose request and acknowledge enter two-flop synchronizers, and the snapshot and status words,
+which the receiving side loads only after its synchronizer has seen the handshake. The bound keeps each word
+settled before the synchronized handshake can load it.
 
 In functional mode ``scan_en`` is held low by case analysis. No path then starts at a ``scan_in`` port, which gets
 40% of its clock's period (284 ps, and 1600 ps for the configuration chain on ``cfg_clk``), and the paths into the
@@ -159,9 +159,9 @@ port register's clock.
      - 395 ps
    * - ``lane_id``
      - in
-     - 300 ps
+     - 130 ps
      - 0 ps
-     - 133 ps
+     - 558 ps
      - 65 ps
 
 Chain hops
@@ -210,8 +210,9 @@ tree sends from a register of its own.
 ``lane_id`` is tied to a constant in each instance and never switches, so the outside's estimate is 0 ps. It is
 registered right after the pin, as ``rst_n`` is. Tied straight into the lane compare and the credit bits, the
 constant of each instance would remove different paths in flat timing, and the tile's one timing view, which keeps
-them all, would differ from flat timing on those outputs by up to 77 ps at SS. The budget of 65 ps is the one that
-the compare path needed before the register, and it leaves the register ample room.
+them all, would differ from flat timing on those outputs by up to 77 ps at SS. The budget of 65 ps, well below half
+of the 558 ps left, is the one that the compare path needed before the register, and it leaves the register ample
+room.
 
 Scan ports
 ----------
