@@ -671,7 +671,7 @@ clock-top-broken: build/rpc_top/final.def build/rpc_tile/final.def
 # follow. Every step is run even where an earlier one fails, and the target fails if any did. Give
 # SIGNOFF_FLAGS=--record to write the figures into runs/signoff.csv. The hand-off views are collected first,
 # before --record changes a tracked file, so that the manifest names the commit as it was checked out.
-SIGNOFF_CHECKS = handoff-collect signoff-tile signoff-top check-routed-tile check-routed-top check-database-broken \
+SIGNOFF_CHECKS = handoff-collect handoff-read-broken signoff-tile signoff-top check-routed-tile check-routed-top check-database-broken \
   clock-tile clock-top clock-top-broken check-targets check-targets-faults flat-timing flat-timing-broken \
   flat-timing-timer flat-timing-timer-broken scan-shift scan-shift-broken reset-x reset-x-broken equiv-tile \
   equiv-top hold-buffers-top hold-buffers-broken picture-floorplan-top proof-stripe-mutant proof-stripe-mutant-broken \
@@ -784,32 +784,110 @@ handoff:
 	$(MAKE) --no-print-directory final-top lef-top pin-order
 	$(MAKE) --no-print-directory handoff-collect
 
-# Read one mode's constraints of one level inside the new hand-off folder: level, mode, further libraries
-# The SDC is read from the folder itself, so that a source line that reaches outside it fails. Only what is
-# printed after the libraries and the netlist are read counts.
+# Reference pins of the port budgets
+# The committed constraints source the sign-off's helper, which counts every port budget from the register
+# nearest the mean clock arrival of the routed level. The hand-off copies name that register's clock pin instead,
+# as the helper picks it with all corners loaded in one session, so that it is the nearest at every corner. The
+# session runs in the sign-off's timer, which reads the layout from its DEF because the router writes a newer
+# database format.
+HANDOFF_PINS ?= $(HANDOFF_OUT)-pins
+HANDOFF_HELPER ?= /opt/signoff/sdc.tcl
+HANDOFF_THREADS ?= 4
+HANDOFF_TOP_LEFS = $(TILE_LEFS) $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram7_256x32.lef \
+  $(HANDOFF_TILE)/rpc_tile.lef
+
+# Resolve the reference pins of one level and mode: level, mode, layout folder, LEF files, further libraries
+# (CORNER stands for each corner)
+define handoff_pins
+	@mkdir -p $(HANDOFF_PINS) && rm -f $(HANDOFF_PINS)/$(1).$(2).tsv
+	@echo "reference pins of $(1) in $(2): log in $(HANDOFF_PINS)/$(1).$(2).log"
+	@REFERENCE_CORNERS='$(HANDOFF_CORNERS)' REFERENCE_WORK='$(HANDOFF_PINS)/liberty' \
+	  $(foreach corner,$(HANDOFF_CORNERS),REFERENCE_LIBS_$(corner)='$(call corner_libs,$(corner)) $(SRAM_LIBS) $(subst CORNER,$(corner),$(5))') \
+	  REFERENCE_LEFS='$(4)' REFERENCE_DEF='$(3)/final.def' REFERENCE_SPEF='$(3)/$(1).spef' \
+	  REFERENCE_SDC='$(HANDOFF_CONSTRAINTS)/$(1).$(2).sdc' REFERENCE_TABLE='$(HANDOFF_PINS)/$(1).$(2).tsv' \
+	  openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/reference_pins.tcl \
+	  > $(HANDOFF_PINS)/$(1).$(2).log 2>&1; status=$$?; \
+	  grep -E '^(reference pin of|FAIL)' $(HANDOFF_PINS)/$(1).$(2).log; \
+	  [ $$status -eq 0 ] && [ -s $(HANDOFF_PINS)/$(1).$(2).tsv ] || { \
+	    grep -E '^(Error|\[ERROR)' $(HANDOFF_PINS)/$(1).$(2).log | tail -3; \
+	    echo "FAIL reference pins of $(1) in $(2) not resolved, status $$status"; exit 1; }
+endef
+
+# Read one mode's constraints of one level inside a hand-off folder: folder, level, mode, further libraries
+# The SDC is read from the folder itself. The read check refuses a source line that reaches outside it and
+# every command of the sign-off's helper, because integration reads the folder without the sign-off
+# installation. Only what is printed after the libraries and the netlist are read counts. This is a shell
+# command that fails unless the read is clean, so that a rule can also expect it to fail.
+handoff_read = ( cd $(1) && SDC_LIBS='$(abspath $(call corner_libs,TT) $(SRAM_LIBS)) $(4)' SDC_NETLIST=$(2).v \
+  SDC_DESIGN=$(2) SDC_FILE=$(2).$(3).sdc sta -no_splash -exit $(CURDIR)/scripts/read_handoff_sdc.tcl \
+  > $(2).$(3).log 2>&1; status=$$?; \
+  sed -n '/^reading /,$$p' $(2).$(3).log | grep -E '^(Warning|Error|FAIL)' | head -5; \
+  [ $$status -eq 0 ] && ! sed -n '/^reading /,$$p' $(2).$(3).log | grep -qE '^(Warning|Error|FAIL)' )
+
 HANDOFF_NEW = $(HANDOFF_OUT).new
 
 define handoff_sdc
-	@cd $(HANDOFF_NEW) && SDC_LIBS='$(abspath $(call corner_libs,TT) $(SRAM_LIBS)) $(3)' SDC_NETLIST=$(1).v \
-	  SDC_DESIGN=$(1) SDC_FILE=$(1).$(2).sdc sta -no_splash -exit $(CURDIR)/scripts/read_handoff_sdc.tcl \
-	  > $(1).$(2).log 2>&1; status=$$?; \
-	  sed -n '/^reading /,$$p' $(1).$(2).log | grep -E '^(Warning|Error|FAIL)' | head -5; \
-	  if [ $$status -ne 0 ] || sed -n '/^reading /,$$p' $(1).$(2).log | grep -qE '^(Warning|Error)'; then \
-	    echo "FAIL $(1).$(2).sdc does not read cleanly in the hand-off folder, log in $(HANDOFF_NEW)/$(1).$(2).log"; \
-	    exit 1; fi; \
-	  echo "PASS $(1).$(2).sdc reads in the hand-off folder"; rm $(1).$(2).log
+	@$(call handoff_read,$(HANDOFF_NEW),$(1),$(2),$(3)) || { \
+	  echo "FAIL $(1).$(2).sdc does not read cleanly in the hand-off folder, log in $(HANDOFF_NEW)/$(1).$(2).log"; \
+	  exit 1; }
+	@echo "PASS $(1).$(2).sdc reads in the hand-off folder" && rm $(HANDOFF_NEW)/$(1).$(2).log
 endef
 
 # Collect the views of the layouts given, without building them
 handoff-collect:
-	@rm -rf $(HANDOFF_NEW)
-	$(PYTHON) scripts/handoff.py --out $(HANDOFF_NEW) --rules $(HANDOFF_RULES) $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF_NEW) $(HANDOFF_PINS)
+	$(call handoff_pins,rpc_tile,func,$(HANDOFF_TILE),$(TILE_LEFS),)
+	$(call handoff_pins,rpc_tile,shift,$(HANDOFF_TILE),$(TILE_LEFS),)
+	$(call handoff_pins,rpc_top,func,$(HANDOFF_TOP),$(HANDOFF_TOP_LEFS),$(HANDOFF_TILE)/rpc_tile_CORNER.lib)
+	$(call handoff_pins,rpc_top,shift,$(HANDOFF_TOP),$(HANDOFF_TOP_LEFS),$(HANDOFF_TILE)/rpc_tile_CORNER.lib)
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF_NEW) --rules $(HANDOFF_RULES) --helper $(HANDOFF_HELPER) \
+	  $(foreach level,rpc_tile rpc_top,$(foreach mode,$(HANDOFF_MODES),--pins $(level).$(mode)=$(HANDOFF_PINS)/$(level).$(mode).tsv)) \
+	  $(HANDOFF_FILES)
 	$(call handoff_sdc,rpc_tile,func)
 	$(call handoff_sdc,rpc_tile,shift)
 	$(call handoff_sdc,rpc_top,func,rpc_tile_TT.lib)
 	$(call handoff_sdc,rpc_top,shift,rpc_tile_TT.lib)
 	@rm -rf $(HANDOFF_OUT) && mv $(HANDOFF_NEW) $(HANDOFF_OUT)
 	@echo "hand-off in $(HANDOFF_OUT)"
+
+# The hand-off's SDC checks on planted faults
+# The tile's constraints are copied as committed, with only their own source lines pointing into the folder,
+# which is the hand-off's earlier form. Their read must stop at the helper's source line. Without that line the
+# read must stop at the first budget, and the collection must refuse them for want of a reference pin. The
+# routed tile is no prerequisite, so that the check never starts a layout run.
+.PHONY: handoff-read-broken
+
+HANDOFF_BROKEN ?= build/handoff-broken
+
+handoff-read-broken:
+	@test -f $(HANDOFF_TILE)/final.v || { echo "FAIL no routed tile netlist $(HANDOFF_TILE)/final.v"; exit 1; }
+	@rm -rf $(HANDOFF_BROKEN) && mkdir -p $(HANDOFF_BROKEN)/helper $(HANDOFF_BROKEN)/unsourced
+	@for folder in helper unsourced; do \
+	  cp $(HANDOFF_TILE)/final.v $(HANDOFF_BROKEN)/$$folder/rpc_tile.v; \
+	  for sdc in func ports lane; do \
+	    sed 's|^source $(HANDOFF_CONSTRAINTS)/\(.*\)$$|source [file join [file dirname [info script]] \1]|' \
+	      $(HANDOFF_CONSTRAINTS)/rpc_tile.$$sdc.sdc > $(HANDOFF_BROKEN)/$$folder/rpc_tile.$$sdc.sdc; \
+	  done; \
+	done
+	@grep -qx 'source $(HANDOFF_HELPER)' $(HANDOFF_BROKEN)/helper/rpc_tile.ports.sdc \
+	  || { echo "FAIL rpc_tile.ports.sdc does not source $(HANDOFF_HELPER)"; exit 1; }
+	@sed -i '\|^source $(HANDOFF_HELPER)$$|d' $(HANDOFF_BROKEN)/unsourced/rpc_tile.ports.sdc
+	@if $(call handoff_read,$(HANDOFF_BROKEN)/helper,rpc_tile,func); then \
+	  echo "FAIL the tile's constraints read in the hand-off folder while they source $(HANDOFF_HELPER)"; exit 1; fi
+	@grep -q '^FAIL rpc_tile.func.sdc: .*source of $(HANDOFF_HELPER)' $(HANDOFF_BROKEN)/helper/rpc_tile.func.log \
+	  || { echo "FAIL the read did not stop at the source line of $(HANDOFF_HELPER)"; exit 1; }
+	@if $(call handoff_read,$(HANDOFF_BROKEN)/unsourced,rpc_tile,func); then \
+	  echo "FAIL the tile's constraints read in the hand-off folder while they call at_mean_arrival"; exit 1; fi
+	@grep -q '^FAIL rpc_tile.func.sdc: .*at_mean_arrival belongs to the sign-off' $(HANDOFF_BROKEN)/unsourced/rpc_tile.func.log \
+	  || { echo "FAIL the read did not stop at the first call of at_mean_arrival"; exit 1; }
+	@if $(PYTHON) scripts/handoff.py --out $(HANDOFF_BROKEN)/collected --rules $(HANDOFF_RULES) \
+	  --helper $(HANDOFF_HELPER) $(foreach sdc,func ports lane,rpc_tile.$(sdc).sdc=$(HANDOFF_CONSTRAINTS)/rpc_tile.$(sdc).sdc) \
+	  > $(HANDOFF_BROKEN)/collect.log 2>&1; then \
+	  echo "FAIL the collection takes the tile's constraints without reference pins"; exit 1; fi
+	@grep -E '^FAIL' $(HANDOFF_BROKEN)/collect.log
+	@grep -q 'asks at_mean_arrival for clk, which has no resolved reference pin' $(HANDOFF_BROKEN)/collect.log \
+	  || { echo "FAIL the collection did not refuse the unresolved budgets"; exit 1; }
+	@echo "PASS the hand-off's SDC checks refuse the helper's source line and its unresolved budgets"
 
 # Floorplan picture of the routed top, with signal routing hidden
 FLOORPLAN_DEF ?= build/rpc_top/final.def

@@ -235,6 +235,14 @@ SDC             ``func`` and ``shift``             ``func`` and ``shift``
 Pin order file  ``rpc_tile.pins``                  ``rpc_top.pins``
 ==============  =================================  =============================================
 
+The SDC files source nothing outside the hand-off folder. Their port budgets count
+from the clock pin of one register of each level, the one nearest the mean clock
+arrival at SS, TT and FF on the routed layout with the hand-off's SPEF, and the
+manifest names that pin with its distance from the mean at each corner. Read the
+SPEF and propagate the clocks before you time with these files, because with ideal
+clocks the budgets count from the clock edge, about 200 ps at the tile and 570 ps
+at the top earlier than intended.
+
 The kit's extraction rules hold one model, so one extraction of each level serves
 every corner. The SPEF is the layout's own extraction, from which the tile views
 were written. The sign-off command extracts the same layout again, and its tile
