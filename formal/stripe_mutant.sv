@@ -5,6 +5,7 @@ module stripe_mutant_miter #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // source stream
   input  logic         src_valid,
@@ -107,6 +108,7 @@ module stripe_mutant_miter #(
   rpc_top_source u_design (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (1'b0),
     .src_valid      (src_valid),
     .src_ready      (src_ready[0]),
@@ -136,6 +138,7 @@ module stripe_mutant_miter #(
   rpc_top_source_mutant u_mutant (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (1'b0),
     .src_valid      (src_valid),
     .src_ready      (src_ready[1]),
@@ -299,6 +302,7 @@ module stripe_mutant_scenario (
   ) u_miter (
     .clk              (clk),
     .rst_n            (count_q >= 8'd2),
+    .port_rst_n       (count_q >= 8'd2),
     .src_valid        (1'b1),
     .src_type         (2'd3),
     .src_data         ('0),
