@@ -34,6 +34,14 @@ Changes after the freeze
      - Top power 1: the SRAM views charge their clock pin on every edge, 34.7 mW of the top's 262.4 mW in
        cycles without an access. The review gave the design review's rows F to H. The commit message names the
        change and not this reason, which stands here instead.
+   * - 23425ea
+     - The status handshake runs through a core reset and holds its word from the request until it is idle, the
+       configuration side loads no word that was raised before its own reset, both reset ports pass
+       ``rpc_sync`` on both edges with a synchronous stretcher, and the registers behind ``src_ready`` and
+       ``out_valid`` take the synchronized reset. ``rpc_reset_sync`` is removed.
+     - Top reset and status 1: STATUS stale across each reset alone, the status word cleared under its load,
+       and a reset assertion that reached plain registers without a synchronizer. The commit message names
+       these faults.
 
 A loop of the last tile's result outputs back to its east inputs in ``rpc_top`` was built and reviewed, and
 dropped before any commit (design review, row E).

@@ -106,3 +106,14 @@ rpc_top-drc-route6-seed4,rpc_top,drc,6b4c3f6,-,-,-,-,0,-,-,DRC alone with --seed
 rpc_top-drc-route6-seed5,rpc_top,drc,6b4c3f6,-,-,-,-,0,-,-,DRC alone with --seed 5 on 3 threads on the layout of rpc_top-route-6; pass in 3376 s; 62 windows not drawn before
 rpc_top-drc-route6-seed6,rpc_top,drc,6b4c3f6,-,-,-,-,0,-,-,DRC alone with --seed 6 on 3 threads on the layout of rpc_top-route-6; pass in 3453 s; 73 windows not drawn before
 rpc_top-drc-route6-seed7,rpc_top,drc,6b4c3f6,-,-,-,-,0,-,-,DRC alone with --seed 7 on 3 threads on the layout of rpc_top-route-6; pass in 3362 s; 69 windows not drawn before; with the default draw and seeds 2 to 6: 876 of 1650 windows (scripts/drc_windows.py)
+rpc_top-route-8a,rpc_top,route,1a75239+,-149.0,-297.0,5.3,-,0,-,-,"first layout of the mended status and reset logic, before the ports' early reset; the routed slew repair buffered a net again behind an INVx1, legalized the buffer 11 um off beside the SRAMs and its input net took 149 um for 20 um (600 ps of slew); not kept (Top route 8)"
+rpc_top-route-8b,rpc_top,route,1a75239+,15.1,0.0,5.3,-,0,-,-,"as route-8a, with the routed slew repair sizing x1 and x2 inverters and buffers up to x4 instead of buffering behind them: 34 sized, 19 buffered (Top route 8)"
+rpc_top-signoff-11a,rpc_top,signoff,1a75239+,14.5,0.0,5.3,0,0,-,-,"sign-off on rpc_top-route-8b while the testbench was being changed: timing, drop, DRC and crossings passed; bench, coverage, mutants, gatesim, levels and record failed; power 226.0 mW"
+rpc_top-route-8,rpc_top,route,43a6914,20.9,0.0,6.0,0,0,9919,55187,"final RTL of the mended reset and status logic; routed slew repair 4 sized, 9 buffered; make clock-top: insertion 609.5 ps skew 64.3 ps tile pins 349.7 ps at SS; 7671 hold buffers; final DEF equal in the working tree and the whole run (Top route 8)"
+rpc_tile-signoff-9,rpc_tile,signoff,1a75239+,10.9,0.0,5.0,0,0,1993,11948,sign-off of the unchanged tile with the new testbench; SIGNOFF PASS
+rpc_top-signoff-11,rpc_top,signoff,1a75239+,18.4,0.0,5.8,0,0,9919,55187,"sign-off on rpc_top-route-8 in the working tree; every check passed but record (excepted endpoints 341, recorded 349 for release 1.2); power 229.0 mW; drop 1.87%"
+rpc_top-drc-route8-seed2,rpc_top,drc,43a6914,-,-,-,-,0,-,-,DRC alone with --seed 2 on 3 threads on the layout of rpc_top-route-8 beside the whole run; pass in 4027 s; 133 windows beyond the default draw; with it 463 of 1650 windows (runs/rpc_top-drc-route8.txt)
+rpc_tile-signoff-9b,rpc_tile,signoff,43a6914,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; layout of rpc_tile-signoff-8 byte for byte
+rpc_top-signoff-11b,rpc_top,signoff,43a6914,18.4,0.0,5.8,0,0,9919,55187,"make signoff from a fresh clone; SIGNOFF PASS at both levels; final DEF equal to rpc_top-route-8; make signoff failed on proof-stripe-mutant (the receiver's new port reset unconnected in the miter) and reset-x-broken (the planted fault left the port reset in place), both mended in c480706; 61 min on 12 threads"
+rpc_tile-signoff-10,rpc_tile,signoff,c480706,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; layout and figures of rpc_tile-signoff-8
+rpc_top-signoff-12,rpc_top,signoff,c480706,18.4,0.0,5.8,0,0,9919,55187,"make signoff from a fresh clone; SIGNOFF PASS; power 229.0 mW against the goal of 236.0; drop 1.78% and 1.87%; final DEF equal to rpc_top-route-8; make signoff: every step passed in 63 min on 12 threads"
