@@ -23,9 +23,9 @@ module rpc_top_reset #(
   );
 
   // The port registers take the synchronized reset itself, so that the ports are low after edge 3, counted
-  // from the first edge that samples the port low. The rest of the logic waits for the stretcher and the
-  // distribution.
-  assign port_rst_n = synced_rst_n;
+  // from the first edge that samples the port low, and the stretcher's output too, so that they stay low until
+  // the logic behind them, which waits for the stretcher and the distribution, holds its reset values.
+  assign port_rst_n = synced_rst_n && rst_n[0];
 
   // Hold the reset for 8 cycles after the synchronizer releases it.
   // The stretcher takes the synchronized reset at the next edge, so the logic right behind it resets at edge 4.
