@@ -26,6 +26,10 @@ module rpc_top_tb;
   localparam int CORE_START_EDGE = 13;
   localparam int CFG_RESET_EDGE = 4;
   localparam int CFG_TAKE_EDGE = 11;
+  localparam int CORE_PORTS_LOW_EDGE = 4;
+  localparam int CORE_LAST_RESET_EDGE = 12;
+  localparam int CFG_ACK_LOW_EDGE = 5;
+  localparam int CFG_LAST_RESET_EDGE = 10;
   localparam int START_PROBE_WAIT = 128;
   localparam int TRAFFIC_PERCENT = 40;
   localparam int OVERRUN_PULSES = 300;
@@ -419,9 +423,10 @@ module rpc_top_tb;
   end
 
   // Reset windows
-  // A domain enters reset by the sixth rising edge after its port falls and stays in it for at least eight
-  // cycles. Its outputs are therefore judged quiet from the seventh edge to the ninth, and on to the second
-  // edge after the port rises.
+  // Entry edges count from the first rising edge that samples the port low, release edges from the first that
+  // samples it high. src_ready and out_valid are low as sampled from entry edge CORE_PORTS_LOW_EDGE, and cfg_ack
+  // from entry edge CFG_ACK_LOW_EDGE, however few edges sampled the port low. Each stays low up to the edge after
+  // the domain's last release edge in reset, whose registers were still held then.
   bit core_low = 1'b1;
   longint core_fall = 0;
   longint core_rise = -100;
@@ -435,9 +440,8 @@ module rpc_top_tb;
   bit cfg_quiet = 1'b0;
   bit cfg_settling = 1'b1;
 
-  function automatic bit quiet_at(longint moment, bit low, longint fall, longint rise);
-    longint last = fall + 8 > rise + 1 ? fall + 8 : rise + 1;
-    return moment >= fall + 6 && (low || moment <= last);
+  function automatic bit quiet_at(longint moment, bit low, longint fall, longint rise, int first_edge, int last_edge);
+    return moment >= fall + first_edge - 1 && (low || moment <= rise + last_edge);
   endfunction
 
   always @(posedge clk) begin
@@ -448,7 +452,7 @@ module rpc_top_tb;
       core_low = 1'b0;
       core_rise = cycle;
     end
-    core_quiet <= quiet_at(cycle + 1, core_low, core_fall, core_rise);
+    core_quiet <= quiet_at(cycle + 1, core_low, core_fall, core_rise, CORE_PORTS_LOW_EDGE, CORE_LAST_RESET_EDGE);
     core_settling <= core_low || cycle + 1 <= core_rise + 40;
   end
 
@@ -462,7 +466,7 @@ module rpc_top_tb;
       cfg_rise = cfg_cycle;
       cfg_rise_ns = $realtime;
     end
-    cfg_quiet <= quiet_at(cfg_cycle + 1, cfg_low, cfg_fall, cfg_rise);
+    cfg_quiet <= quiet_at(cfg_cycle + 1, cfg_low, cfg_fall, cfg_rise, CFG_ACK_LOW_EDGE, CFG_LAST_RESET_EDGE);
     cfg_settling <= cfg_low || cfg_cycle + 1 <= cfg_rise + 20;
   end
 
@@ -1091,6 +1095,73 @@ module rpc_top_tb;
       expect_idle();
       status_wait(status_word(1, 0, 1'b0, 1'b0), "after the frame that followed a core reset");
     end
+
+    test_short_core_resets(frame);
+  endtask
+
+  // Reset the core for one edge and for two while src_ready is high, and again while out_valid is high. The
+  // reset windows' assertion holds both ports low from entry edge CORE_PORTS_LOW_EDGE to the end of the reset.
+  // The receiver here waits for the FRAME beat, which the source offers from entry edge 6, the edge at which the
+  // logic behind the port takes its reset values: the beat must wait for the next frame, not be taken and lost.
+  task automatic test_short_core_resets(int frame);
+    int count;
+
+    for (int width = 1; width <= 2; width++) begin
+      frame_start();
+      wait_active();
+      repeat (8) @(posedge clk);
+      if (src_ready !== 1'b1) fail("src_ready fell while the receiver waited for the FRAME beat");
+      $display("core reset of %0d cycles while the receiver waits for the FRAME beat of frame %0d", width, frame);
+      count = frames_done + 1;
+      fork
+        core_reset_pulse(width);
+        begin
+          @(negedge clk);
+          repeat (CORE_PORTS_LOW_EDGE) @(negedge clk);
+          frame_source_mark = source_accepted;
+          frame_beats_mark = beats_checked;
+          expected_queue.push_back(frame);
+          queue_source(frame);
+        end
+      join
+      repeat (CORE_START_EDGE) @(negedge clk);
+      if (source_accepted != frame_source_mark)
+        fail($sformatf("%0d source beats were taken during a %0d-cycle core reset", source_accepted - frame_source_mark,
+                       width));
+      frame_start();
+      wait_frames(count);
+      check_source_drained();
+      expect_idle();
+      status_wait(status_word(1, 0, 1'b0, 1'b0), "after the frame that followed a short core reset");
+
+      // Let an output beat wait for out_ready while the source holds its beat
+      begin_frame(frame);
+      wait_traffic(frame);
+      @(negedge clk);
+      ready_off = 1'b1;
+      while (out_valid !== 1'b1) @(posedge clk);
+      repeat (16) @(posedge clk);
+      $display("core reset of %0d cycles while output beat %0d of frame %0d waits for out_ready", width,
+               expected_offset, frame);
+      fork
+        begin
+          core_reset_pulse(width);
+          repeat (CORE_START_EDGE - 1) @(negedge clk);
+          start_request = 1'b1;
+          @(negedge clk);
+          start_request = 1'b0;
+        end
+        begin
+          @(negedge clk);
+          repeat (6) @(negedge clk);
+          restart_streams(frame, width);
+        end
+      join
+      while (expected_left != 0 || expected_queue.size() != 0) @(posedge clk);
+      check_source_drained();
+      expect_idle();
+      status_wait(status_word(1, 0, 1'b0, 1'b0), "after the frame that followed a short core reset");
+    end
   endtask
 
   // Check that a request held across the end of a configuration reset is taken at CFG_TAKE_EDGE
@@ -1478,6 +1549,11 @@ module rpc_top_tb;
         test_status_cfg_reset(row);
         test_status_core_reset(row);
         test_status_request_reset(row);
+      end
+      "short_core_resets": begin
+        row = longest_frame();
+        configure(row);
+        test_short_core_resets(row);
       end
       "status_cfg_reset": test_status_cfg_reset(row_frame());
       "status_core_reset": test_status_core_reset(row_frame());
