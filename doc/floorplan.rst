@@ -89,7 +89,11 @@ macros hold no cells.
        30 um region in the middle of the channel (``flow/rpc_top/regions.tcl``), so
        that the recovery paths to the copies stay short
    * - Depth pin channels
-     - depth port registers and the hold buffers of the depth copies' inputs
+     - depth port registers and the hold buffers of the depth copies' inputs.
+       Each lane's write enable, address and data registers start global
+       placement fixed in the row of their pin, 0.54 um from the copy's pin edge
+       (``flow/rpc_top/depth_writes.tcl``), and are freed again before detailed
+       placement, so that the placer cannot put them behind the copy
    * - Bank pin channels
      - bank input registers and their hold buffers
    * - Back-to-back gaps

@@ -68,6 +68,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 # The core reset's synchronizer and stretcher stand in a region of their own in the middle of the top-logic
 # channel.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/depth_writes_free.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -47,3 +47,4 @@ if {$members == 0} {
 puts [format "Core reset region: %d cells in %.1f x %.1f um at x %.1f" $members \
   [expr {double($width) / $dbu}] [expr {double($tile_bottom - $memory_top - 2 * $halo) / $dbu}] \
   [expr {double($middle) / $dbu}]]
+source [file join [file dirname [info script]] depth_writes.tcl]
