@@ -386,11 +386,12 @@ its domain, both as it falls and as it rises. A low level that the synchronizer
 samples at a single rising edge gives a full reset, and one that spans two rising
 edges of the domain's clock is always seen. On entry, count as edge 1 the first
 rising edge at which the synchronizer samples the port low. The registers behind
-``src_ready`` and ``out_valid`` take the synchronizer's output, so both ports are
-low after ``clk`` edge 3. The rest of the core takes the reset through the
-stretcher and the two stages of its distribution, so the top logic and the tiles
-take their reset values at ``clk`` edge 6. The configuration registers, behind the
-stretcher alone, take theirs at ``cfg_clk`` edge 4.
+``src_ready`` and ``out_valid`` take the synchronizer's output and the stretcher's,
+so both ports are low after ``clk`` edge 3 and stay low to the end of the reset,
+however few edges sampled the port low. The rest of the core takes the reset
+through the stretcher and the two stages of its distribution, so the top logic and
+the tiles take their reset values at ``clk`` edge 6. The configuration registers,
+behind the stretcher alone, take theirs at ``cfg_clk`` edge 4.
 
 Edge 3 is the last one at which the core's ports behave normally. Sampled there,
 ``src_ready`` and ``out_valid`` still have their values from before the reset, so
@@ -436,10 +437,10 @@ domain.
        ``cfg_ack`` is high in the cycle after it
 
 A ``disp_frame_start`` at edge 12 or earlier is ignored. A register request that is
-raised during the reset or at its end must be held by the requester, and it is
-sampled at edge 11. When the port falls or rises close to a clock edge, the
-synchronizer can sample it one edge later, which moves edge 1 but not the count
-that follows.
+raised after ``cfg_clk`` edge 3 of the entry, or at the reset's end, must be held
+by the requester, and it is sampled at edge 11. When the port falls or rises close
+to a clock edge, the synchronizer can sample it one edge later, which moves edge 1
+but not the count that follows.
 
 Tile ports
 ==========
@@ -812,8 +813,10 @@ Where requests meet
      - The frame takes either the registers from before the reset or their reset
        values, all three from one copy.
    * - A frame start while ``cfg_rst_n`` is low
-     - The snapshot is copied at edge 11 after the reset (see Resets), in the
-       cycle of the first possible register write, so it holds the reset values.
-       The frame starts with them once the copy reaches the core.
+     - A snapshot copied before ``cfg_clk`` edge 4 of the reset holds the
+       registers from before it. Otherwise the snapshot is copied at edge 11
+       after the reset (see Resets), in the cycle of the first possible register
+       write, so it holds the reset values. The frame starts with the copy once
+       it reaches the core.
    * - A configuration reset during a frame
      - The frame runs on with its snapshot. STATUS reads resume after the reset.

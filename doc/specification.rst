@@ -562,8 +562,9 @@ reorder buffer leave reset in the same cycle. Counted from the first edge at whi
 the synchronizer samples the port low, the configuration registers take their reset
 values at edge 4, and the core's, after the two stages of its distribution, at
 edge 6. The registers behind ``src_ready`` and ``out_valid`` take the
-synchronizer's output itself, so these ports are low from edge 3, before the logic
-behind them resets.
+synchronizer's output and the stretcher's, so these ports are low after edge 3,
+before the logic behind them resets, and stay low until that logic holds its reset
+values, however few edges sampled the port low.
 To keep each reset register near its loads, the stretcher's output register has one
 copy for the top's units and one for each group of four lanes. Each unit of the
 top, each lane's depth port and crossbar registers, and each tile then take the
