@@ -42,6 +42,11 @@ Changes after the freeze
      - Top reset and status 1: STATUS stale across each reset alone, the status word cleared under its load,
        and a reset assertion that reached plain registers without a synchronizer. The commit message names
        these faults.
+   * - 3abd86c
+     - The registers behind ``src_ready`` and ``out_valid`` take the synchronized reset and the stretcher's
+       output, so they stay low until the logic behind them is in reset.
+     - Top port reset 1: after a core reset of one or two edges, both ports rose again before the logic
+       behind them reset, and a source beat at ``clk`` edge 6 was lost. The commit message names this fault.
 
 A loop of the last tile's result outputs back to its east inputs in ``rpc_top`` was built and reviewed, and
 dropped before any commit (design review, row E).
