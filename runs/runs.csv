@@ -117,3 +117,10 @@ rpc_tile-signoff-9b,rpc_tile,signoff,43a6914,10.9,0.0,5.0,0,0,1993,11948,make si
 rpc_top-signoff-11b,rpc_top,signoff,43a6914,18.4,0.0,5.8,0,0,9919,55187,"make signoff from a fresh clone; SIGNOFF PASS at both levels; final DEF equal to rpc_top-route-8; make signoff failed on proof-stripe-mutant (the receiver's new port reset unconnected in the miter) and reset-x-broken (the planted fault left the port reset in place), both mended in c480706; 61 min on 12 threads"
 rpc_tile-signoff-10,rpc_tile,signoff,c480706,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; layout and figures of rpc_tile-signoff-8
 rpc_top-signoff-12,rpc_top,signoff,c480706,18.4,0.0,5.8,0,0,9919,55187,"make signoff from a fresh clone; SIGNOFF PASS; power 229.0 mW against the goal of 236.0; drop 1.78% and 1.87%; final DEF equal to rpc_top-route-8; make signoff: every step passed in 63 min on 12 threads"
+rpc_top-route-9a,rpc_top,route,3abd86c+,-24.2,-,-,-,61,-,-,"first layout of the ports' reset; the placer put most write registers of lanes 6 and 7 behind depth copy 6; the repair at global route inserted 3261 buffers and ended at -24.2 ps; the routed slew repair found 67 nets up to 524 ps and the router left 61 violations over copy 6; stage stopped; not kept (Top route 9)"
+rpc_top-route-9b,rpc_top,grt,3abd86c+,-64.0,-,-,-,-,-,-,"an INCLUSIVE region over each depth copy's pin channel: the legalizer moved cells by up to 124 um, HPWL +10%, 8.3% of the die above 100% wire use; judged at global route and dropped (Top route 9)"
+rpc_top-route-9c,rpc_top,grt,3abd86c+,-,-,-,-,-,-,-,"the depth copies' write registers FIRM through the clock tree: the tree one level deeper, the top's registers clocked at 654 to 734 ps and the tile pins at 451 to 484 ps; judged at global route and dropped (Top route 9)"
+rpc_top-route-9,rpc_top,route,6559ded,21.4,0.0,7.5,0,0,9951,57063,"write registers FIRM beside their copy pins through global placement, freed before detailed placement; global route wire use 9.03%; routed slew repair 1 sized, 2 buffered; make clock-top: insertion 533.6 ps skew 45.3 ps tile pins 294.6 ps at SS; 7116 hold buffers; a rerun from placement and the whole run gave the same final DEF (Top route 9)"
+rpc_tile-signoff-11,rpc_tile,signoff,1d19fe8,10.9,0.0,5.0,0,0,1993,11948,make signoff from a fresh clone; SIGNOFF PASS; layout and figures of rpc_tile-signoff-8
+rpc_top-signoff-13,rpc_top,signoff,1d19fe8,23.4,0.0,7.1,0,0,9951,57063,"make signoff from a fresh clone; SIGNOFF PASS; power 226.4 mW against the goal of 236.0; drop 1.78% and 1.87%; final DEF equal to rpc_top-route-9; make signoff: every step passed in 122 min on 12 threads beside the DRC run below"
+rpc_top-drc-route9-seed2,rpc_top,drc,1d19fe8,-,-,-,-,0,-,-,DRC alone with --seed 2 on 3 threads on the layout of rpc_top-route-9 beside the whole run; pass in 9165 s; 143 windows beyond the default draw; with it 473 of 1650 windows (runs/rpc_top-drc-route9.txt)
