@@ -16,12 +16,12 @@ it. Figures marked (estimate) rest on the SRAMs' typical-only abstract views.
 Outline and pins
 ================
 
-The die is 743.904 x 212.49 um, 158,072 um2 at a ratio of 3.501 (rpc_top-route-8,
-rpc_top-signoff-12), and the tile is 27.864 x 111.51 um (rpc_tile-route-3). The 16
+The die is 743.904 x 212.49 um, 158,072 um2 at a ratio of 3.501 (rpc_top-route-9,
+rpc_top-signoff-13), and the tile is 27.864 x 111.51 um (rpc_tile-route-3). The 16
 tiles stand in orientation R0 along the north core edge with tile 0 at the west, at
 a pitch of 37.464 um and with their lower edge at y = 99.600 um, so the tile row is
 589.82 um long (Top-level floorplan, sections Sizes and Macro placement). The
-channels between tiles measure 9.576 to 9.624 um (rpc_top-route-8). Signals use M1
+channels between tiles measure 9.576 to 9.624 um (rpc_top-route-9). Signals use M1
 to M7 in the top and M1 to M5 in the tile, and M8 and M9 carry power.
 
 The top's signal pins are on M5 at a pitch of 0.288 um, except ``clk``, which
@@ -63,7 +63,7 @@ floorplan, section Power grid).
 
 The drop figures assume that the chip's supply straps, 40 um apart for each net,
 cross every M9 strap of the block, with one feed point at each crossing. In
-rpc_top-signoff-12 this gives 460 feed points on 92 VDD straps and 465 on 93 VSS
+rpc_top-signoff-13 this gives 460 feed points on 92 VDD straps and 465 on 93 VSS
 straps, in five rows from y = 21.341 um to y = 181.341 um. ``scripts/feed_points.py``
 writes them into the ``[power]`` table of the top's sign-off settings from the
 placed DEF, and takes another pitch as an option. No sparser feed has been analysed
@@ -76,14 +76,14 @@ specification, section Power grid and IR drop).
 ========================================  =====  =========================  ===============  ===================
 Level and power                           Share  VDD                        VSS              Run
 ========================================  =====  =========================  ===============  ===================
-``rpc_tile``, 5.13 mW                     0.5%   0.30% (2.1 mV)             0.30% (2.1 mV)   rpc_tile-signoff-10
-``rpc_top``, 229.0 mW (estimate)          2.0%   1.78% (12.5 mV)            1.87% (13.1 mV)  rpc_top-signoff-12
+``rpc_tile``, 5.13 mW                     0.5%   0.30% (2.1 mV)             0.30% (2.1 mV)   rpc_tile-signoff-11
+``rpc_top``, 226.4 mW (estimate)          2.0%   1.78% (12.5 mV)            1.87% (13.1 mV)  rpc_top-signoff-13
 Both levels added (estimate)              2.5%   2.09%                      2.17%            the two above
 ========================================  =====  =========================  ===============  ===================
 
 The block's 2.5% is counted from the feed points. The chip's grid must therefore
-hold the feed points at the nominal supply while the block draws 229.0 mW, which
-is about 0.50 mW for each VDD feed point (estimate). The chip's drop up to the
+hold the feed points at the nominal supply while the block draws 226.4 mW, which
+is about 0.49 mW for each VDD feed point (estimate). The chip's drop up to the
 feed points is outside the block's budget.
 
 Clocks
@@ -98,32 +98,32 @@ latency and have no hold check (Timing Budgets, section Top ports).
 ===============================================  =================  =================  ==============
 Figure                                           SS                 FF                 Target at SS
 ===============================================  =================  =================  ==============
-``clk`` pin to the tile clock pins               334.5 to 349.7 ps  191.6 to 203.7 ps  410 ps at most
+``clk`` pin to the tile clock pins               282.3 to 294.6 ps  156.9 to 168.7 ps  410 ps at most
 Tile clock pin to tile flops (rpc_tile-route-3)  211.5 to 222.3 ps  116.5 to 125.6 ps  180 to 240 ps
 Skew inside a tile (rpc_tile-route-3)            10.8 ps            9.1 ps             60 ps at most
-``clk`` pin to the core flops                    545.3 to 609.5 ps  308.5 to 363.3 ps  650 ps at most
-Skew over the 62,880 core flops                  64.3 ps            54.8 ps            120 ps at most
-``cfg_clk`` pin to its 144 flops                 156.9 to 160.4 ps  84.5 to 87.6 ps
+``clk`` pin to the core flops                    488.3 to 533.6 ps  274.8 to 310.7 ps  650 ps at most
+Skew over the 62,880 core flops                  45.3 ps            35.9 ps            120 ps at most
+``cfg_clk`` pin to its 144 flops                 157.7 to 163.1 ps  82.2 to 84.5 ps
 ===============================================  =================  =================  ==============
 
 The rows without a run come from the flat clock check (``make clock-top``) on
-rpc_top-route-8 in the whole run of rpc_top-signoff-12, which also gives the
+rpc_top-route-9 in the whole run of rpc_top-signoff-13, which also gives the
 latency at each tile clock pin in ps:
 
 ====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
 Lane  SS     FF     Lane  SS     FF     Lane  SS     FF     Lane  SS     FF
 ====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
-0     339.0  198.1  4     346.9  203.7  8     344.7  198.2  12    338.0  194.1
-1     337.7  196.9  5     340.1  199.1  9     344.5  200.1  13    336.7  192.8
-2     338.5  197.6  6     340.1  199.1  10    342.9  198.5  14    349.7  202.8
-3     346.7  203.4  7     346.0  199.4  11    334.5  191.6  15    349.2  202.3
+0     282.3  159.5  4     292.9  167.1  8     294.3  167.1  12    286.9  158.5
+1     282.4  159.6  5     293.2  167.4  9     294.4  167.6  13    288.6  161.6
+2     294.6  168.7  6     292.2  165.3  10    285.0  156.9  14    289.9  162.7
+3     294.3  168.4  7     293.1  166.1  11    285.6  157.4  15    291.4  165.6
 ====  =====  =====  ====  =====  =====  ====  =====  =====  ====  =====  =====
 
 Each tile Liberty view carries the tile's latency from ``clk`` to its flops
 (216.4 ps on the mean at SS on rpc_tile-route-3), so timing the top's netlist on
 the tile views balances the tile flops with the top's registers. The port budgets
-count from the register nearest the mean arrival at the top's registers, 573.7 ps
-at SS for ``clk`` in the whole run of rpc_top-signoff-12. Clock the chip's
+count from the register nearest the mean arrival at the top's registers, 511.5 ps
+at SS for ``clk`` in the whole run of rpc_top-signoff-13. Clock the chip's
 registers at the far end of each port at about that time, or take the difference
 out of the chip's share of the budget.
 
@@ -198,8 +198,8 @@ The block has 35 chains, which shift at 100 MHz on both clocks with ``scan_en``
 high, each within one clock domain. The reset synchronizers, the stretchers and
 the two stages of each handshake synchronizer stay plain flops, and the clock
 gates' test enable is tied to ``scan_en`` (Top-level floorplan, section Scan). The
-scan shift simulation on rpc_top-route-8 (``make scan-shift`` in the whole run of
-rpc_top-signoff-12) gives these chains:
+scan shift simulation on rpc_top-route-9 (``make scan-shift`` in the whole run of
+rpc_top-signoff-13) gives these chains:
 
 =================================  ===========  ===========  ========
 ``scan_in`` and ``scan_out`` bits  Flops        Clock        Output
@@ -213,7 +213,7 @@ rpc_top-signoff-12) gives these chains:
 A chain inverts when it holds an odd number of inversions, because the scan flops
 shift through their inverted output. The scan pins are on the south edge,
 ``scan_en`` first and then ``scan_in[k]`` beside ``scan_out[k]``. In ``shift``,
-rpc_top-signoff-12 measured 361.2 ps of setup slack at SS and 5.8 ps of hold slack
+rpc_top-signoff-13 measured 333.3 ps of setup slack at SS and 7.1 ps of hold slack
 at FF. Only ``func`` and ``shift`` are constrained, so a capture cycle at the shift
 clock is not timed as a mode of its own.
 
@@ -222,7 +222,7 @@ Hand-off views
 
 ``make handoff`` builds these views into ``build/handoff/`` with a manifest of the
 files. The specification times setup at SS (0.63 V, 100 C) and hold at FF, sign-off
-checks both at SS, TT and FF (rpc_top-signoff-12), and power and drop are taken at
+checks both at SS, TT and FF (rpc_top-signoff-13), and power and drop are taken at
 TT with the workload's activity (rpc_tile-signoff-1).
 
 ==============  =================================  =============================================
@@ -264,28 +264,26 @@ macros. Each is an estimate.
   (Bridleway-RPC specification, section Search step, and Timing Budgets, section
   Tile ports).
 * The SRAM inputs need 50 ps of hold at each corner (Timing Budgets, section
-  Hold). Hold at FF passes by 5.8 ps over the whole top in rpc_top-signoff-12.
-* The depth copies lead their tile's flops by 18.1 ps on the mean at SS (4.5 to
-  29.8 ps) and 9.6 ps at FF, in the flat clock check on rpc_top-route-8.
-* The top's 229.0 mW include the SRAMs' Liberty power and the specification's
+  Hold). Hold at FF passes by 7.1 ps over the whole top in rpc_top-signoff-13.
+* The depth copies lead their tile's flops by 23.8 ps on the mean at SS (15.1 to
+  38.9 ps) and 14.3 ps at FF, in the flat clock check on rpc_top-route-9.
+* The top's 226.4 mW include the SRAMs' Liberty power and the specification's
   allowance of 3 mW for each depth copy and 1.5 mW for each color bank. Each SRAM's
   clock is gated by its chip enable, and the saving of that gating rests on the
   SRAM views, which charge the clock pin on every edge (Top power 2). The top's
   drop, its sum with the tile's and the power at each feed point rest on it
-  (rpc_top-signoff-12).
+  (rpc_top-signoff-13).
 
 Open items
 ==========
 
-The whole run of commit c480706 gave SIGNOFF PASS for the tile (rpc_tile-signoff-10)
-and for the top (rpc_top-signoff-12), and every project check passed. Timing on the
+The whole run of commit 1d19fe8 gave SIGNOFF PASS for the tile (rpc_tile-signoff-11)
+and for the top (rpc_top-signoff-13), and every project check passed. Timing on the
 tile views agrees with flat timing within 10 ps on every tile pin at SS, TT and FF in
-both modes, within 4.7 ps. Release 1.2 is still the last release, and no release
+both modes, within 3.7 ps. Release 1.2 is still the last release, and no release
 runs have been made on this design.
 
-The top's DRC on rpc_top-route-8 found no marker in the default draw of 330 windows
-in rpc_top-signoff-12 and in a draw with ``--seed 2`` (rpc_top-drc-route8-seed2),
-463 of the 1,650 windows together. The rest of the die has not been checked at the
-top, and the 876 windows drawn on the release layout do not carry over to this one.
-The flat block's clock skew is 64.3 ps at SS against its 120 ps limit
-(rpc_top-route-8).
+The top's DRC on rpc_top-route-9 found no marker in the default draw of 330 windows
+in rpc_top-signoff-13 and in a draw with ``--seed 2`` (rpc_top-drc-route9-seed2),
+473 of the 1,650 windows together. The rest of the die has not been checked at the
+top, and windows drawn on earlier layouts do not carry over to this one.
