@@ -193,7 +193,7 @@ chain, the flat block's clock check, the database check's planted faults,
 equivalence of each level's routed netlist with the RTL, the proof that the top's
 surviving mutant changes no output, the reset entry check and the status word
 proof, each with its failing case. `.ci/run` installs what it needs and calls it.
-A clean clone of commit @CICOMMIT@ with an empty HOME passed `.ci/run` in @CIMIN@ minutes.
+A clean clone of commit c243a6b with an empty HOME passed `.ci/run` in 39 minutes.
 
 `make signoff` rebuilds both levels to GDS where their inputs changed, with the
 tile's routed views, the top's LEF and the pin order files, then runs the whole
